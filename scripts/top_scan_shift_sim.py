@@ -230,7 +230,9 @@ def main():
     tile_flops = sum(1 for cell, _, _ in tile_instances if SCAN_FLOP.match(cell))
     tile_chain_lengths = [tile_flops - tile_flops // TILE_CHAINS, tile_flops // TILE_CHAINS]
     core_total = domains["clk"] + TILES * tile_flops
-    longest = max(tile_chain_lengths) + domains["clk"]
+    # Shares of the top's flops are near equal by construction, so twice the
+    # fair share bounds the longest chain
+    longest = max(tile_chain_lengths) + 2 * -(-domains["clk"] // (CHAINS - 1))
     cycles = longest + EXTRA_CYCLES
     print(f"top_scan_shift_sim: {domains['clk']} top clk flops, {domains['ring_clk']} ring_clk flops, "
           f"{tile_flops} flops in each tile, {cycles} cycles")

@@ -128,10 +128,9 @@ proc ::kvd_top::trunk_buffer {master name x y input} {
   return [list $buffer $output]
 }
 
-# The tiles' clock trunk: foot at the clock port with a padding chain, then
-# the middle of the spine, the middle of each half and one buffer for each
-# row of two tiles. Returns the new buffers and nets.
-proc ::kvd_top::build_tile_trunk {source tiles x padding trunk_master pad_master} {
+# The tiles' clock trunk: foot at the clock port, then the middle of the
+# spine, the middle of each half and one buffer for each row of two tiles
+proc ::kvd_top::build_tile_trunk {source tiles x master} {
   set block [ord::get_db_block]
   set rows  [dict create]
   foreach tile $tiles {
@@ -148,38 +147,57 @@ proc ::kvd_top::build_tile_trunk {source tiles x padding trunk_master pad_master
   set upper    [expr {([lindex $row_ys 2] + [lindex $row_ys 3]) / 2}]
   set middle   [expr {($lower + $upper) / 2}]
 
-  set created {}
-  lassign [trunk_buffer $trunk_master tile_clock_foot $x $foot_y $source] buffer net
-  lappend created $buffer $net
-  for {set i 0} {$i < $padding} {incr i} {
-    lassign [trunk_buffer $pad_master tile_clock_pad_$i $x $foot_y $net] buffer net
-    lappend created $buffer $net
-  }
-  lassign [trunk_buffer $trunk_master tile_clock_middle $x $middle $net] buffer middle_net
-  lappend created $buffer $middle_net
+  lassign [trunk_buffer $master tile_clock_foot $x $foot_y $source] buffer net
+  lassign [trunk_buffer $master tile_clock_middle $x $middle $net] buffer middle_net
   foreach half {lower upper} y [list $lower $upper] row_pair [list [lrange $row_ys 0 1] [lrange $row_ys 2 3]] {
-    lassign [trunk_buffer $trunk_master tile_clock_$half $x $y $middle_net] buffer half_net
-    lappend created $buffer $half_net
+    lassign [trunk_buffer $master tile_clock_$half $x $y $middle_net] buffer half_net
     foreach row_y $row_pair {
       set row [lsearch $row_ys $row_y]
-      lassign [trunk_buffer $trunk_master tile_clock_row_$row $x $row_y $half_net] buffer row_net
-      lappend created $buffer $row_net
+      lassign [trunk_buffer $master tile_clock_row_$row $x $row_y $half_net] buffer row_net
       foreach tile [dict get $rows $row_y] {
         [$tile findITerm clk] connect $row_net
       }
     }
   }
-  return $created
 }
 
-proc ::kvd_top::remove_trunk {created tiles} {
-  foreach tile $tiles {
-    [$tile findITerm clk] disconnect
+# A chain of buffers between the clock port and every other load of its
+# net, which delays the register tree and the SRAM taps on it together.
+# Returns the chain's buffers.
+proc ::kvd_top::pad_register_tree {port_net count master x y} {
+  set moved {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "tile_clock_foot"} {
+      lappend moved $iterm
+    }
   }
-  foreach {buffer net} $created {
+  set net $port_net
+  set chain {}
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [trunk_buffer $master clock_tree_pad_$i $x $y $net] buffer net
+    lappend chain $buffer
+  }
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $chain
+}
+
+proc ::kvd_top::unpad_register_tree {port_net chain} {
+  if {![llength $chain]} {
+    return
+  }
+  set last [[[lindex $chain end] findITerm Y] getNet]
+  foreach iterm [$last getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+  }
+  foreach buffer $chain {
+    set net [[$buffer findITerm Y] getNet]
     odb::dbInst_destroy $buffer
-  }
-  foreach {buffer net} $created {
     odb::dbNet_destroy $net
   }
 }

@@ -36,4 +36,5 @@ export LAYER_PARASITICS_FILE = $(KVD_ROOT)/flow/common/set_rc.tcl
 export DETAIL_PLACEMENT_ARGS     = -max_displacement {120 27}
 export KVD_DETAIL_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 export POST_GLOBAL_PLACE_TCL = $(KVD_ROOT)/flow/common/global_connect.tcl
+export POST_RESIZE_TCL       = $(TOP_FLOW)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_post.tcl

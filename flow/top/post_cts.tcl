@@ -74,16 +74,17 @@ foreach entry $tap_report {
 # The tiles' clock pins get a trunk of their own from the clock port: up the
 # logic column to the middle of the spine, then to the middle of each half
 # and to each tile row, where one buffer drives the row's two pins. Every
-# pin sees the same buffers and wire, so one padding chain at the foot of
-# the trunk sets all eight. The padding that brings the tiles' registers
-# nearest the mean of the top's registers at both corners is kept, the
-# tiles' registers counted from their pin by the mean insertion delay that
-# their Liberty view gives.
-set insertion [dict create]
-foreach corner {slow fast} {
-  lassign [::kvd_top::tile_insertion $::env(TILE_LIB_[string toupper $corner])] low high
-  dict set insertion $corner [expr {($low + $high) / 2.0}]
-}
+# pin sees the same buffers and wire, so the eight tiles come out equal.
+set block        [ord::get_db_block]
+set dbu          [$block getDbUnitsPerMicron]
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set pad_master   [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set port_net     [[$block findBTerm clk] getNet]
+
+set floorplan_file [open $::env(KVD_TOP_FLOORPLAN)]
+set logic_column   [dict get [json::json2dict [read $floorplan_file]] logic_column]
+close $floorplan_file
+set trunk_x [expr {round(([lindex $logic_column 0] + [lindex $logic_column 1]) / 2 * $dbu)}]
 
 set tiles {}
 foreach entry $::kvd_top_macro_clocks {
@@ -92,41 +93,49 @@ foreach entry $::kvd_top_macro_clocks {
     lappend tiles [$block findInst $macro_name]
   }
 }
+::kvd_top::build_tile_trunk $port_net $tiles $trunk_x $trunk_master
 
-set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set pad_master   [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set port_net     [[$block findBTerm clk] getNet]
-set floorplan_file [open $::env(KVD_TOP_FLOORPLAN)]
-set logic_column   [dict get [json::json2dict [read $floorplan_file]] logic_column]
-close $floorplan_file
-set trunk_x [expr {round(([lindex $logic_column 0] + [lindex $logic_column 1]) / 2 * [$block getDbUnitsPerMicron])}]
+# Even with the trunk the tiles' registers would come some 200 ps after the
+# top's, because a tile adds about 240 ps of its own tree at SS. A chain of
+# buffers at the foot of the register tree therefore delays the top's
+# registers and the SRAM taps together. The chain length that brings the
+# tiles' registers nearest the mean of the top's at both corners is kept,
+# the tiles' registers counted from their pin by the mean insertion delay
+# that their Liberty view gives.
+set insertion [dict create]
+foreach corner {slow fast} {
+  lassign [::kvd_top::tile_insertion $::env(TILE_LIB_[string toupper $corner])] low high
+  dict set insertion $corner [expr {($low + $high) / 2.0}]
+}
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pad_y    [expr {[$port_box yMax] + 4 * $dbu}]
 
 set best ""
-for {set padding 0} {$padding <= 16} {incr padding} {
-  set trunk [::kvd_top::build_tile_trunk $port_net $tiles $trunk_x $padding $trunk_master $pad_master]
+for {set count 0} {$count <= 24} {incr count} {
+  set chain [::kvd_top::pad_register_tree $port_net $count $pad_master $trunk_x $pad_y]
   estimate_parasitics -placement
   set errors [::kvd_top::tile_errors $tiles $insertion]
-  ::kvd_top::remove_trunk $trunk $tiles
+  ::kvd_top::unpad_register_tree $port_net $chain
   set worst 0.0
-  set late  -1e9
+  set early 1e9
   dict for {key error} $errors {
     set worst [expr {max($worst, abs($error))}]
-    set late  [expr {max($late, $error)}]
+    set early [expr {min($early, $error)}]
   }
-  puts [format "tile trunk padding %2d  worst tile register mean off the top's by %6.1f ps" $padding $worst]
+  puts [format "register tree padding %2d  tile registers off the top's mean by %6.1f ps at worst" $count $worst]
   if {$best eq "" || $worst < [lindex $best 1]} {
-    set best [list $padding $worst]
+    set best [list $count $worst]
   }
-  if {$late > 40.0} {
+  if {$early < -40.0} {
     break
   }
 }
 
-::kvd_top::build_tile_trunk $port_net $tiles $trunk_x [lindex $best 0] $trunk_master $pad_master
+::kvd_top::pad_register_tree $port_net [lindex $best 0] $pad_master $trunk_x $pad_y
 estimate_parasitics -placement
 dict for {key error} [::kvd_top::tile_errors $tiles $insertion] {
   lassign $key tile_name corner
-  utl::info FLW 978 [format "%s at %s: registers %.1f ps from the top's mean (trunk padding %d)" \
+  utl::info FLW 978 [format "%s at %s: registers %.1f ps from the top's mean (register tree padding %d)" \
     $tile_name $corner $error [lindex $best 0]]
 }
 

@@ -119,7 +119,8 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/3_3_place_gp_unstitched.odb $(TO
 	  SCAN_INPUT=$< SCAN_OUTPUT=$@ SCAN_REPORT=$(TOP_REPORTS)/scan_chains.txt
 	cat $(TOP_REPORTS)/scan_chains.txt
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_ROOT)/flow/top/place_post.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_ROOT)/flow/top/place_post.tcl \
+                            $(TOP_ROOT)/flow/top/port_buffers.tcl
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	ln -sf results/asap7/kvd_top/base/3_place.odb $(TOP_BUILD)/placed.odb
 
