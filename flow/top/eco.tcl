@@ -45,6 +45,64 @@ foreach corner {slow fast} {
 }
 
 # ----------------------------------------------------------------------------
+# Tile clock balance
+# ----------------------------------------------------------------------------
+
+# The tile trunk and the register tree were balanced on placement estimates,
+# and routing shortened them unequally. A chain of BUFx4 between the clock
+# port and the foot of the trunk delays all eight tile pins alike. Its length
+# comes from the extracted arrivals and from the stage delay of the register
+# tree's own BUFx4 padding chain, which has the same cells and spacing.
+source $::env(KVD_ROOT)/flow/top/clock_taps.tcl
+set block      [ord::get_db_block]
+set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "kvd_tile"} {
+    lappend tiles $inst
+  }
+}
+set insertion [dict create]
+foreach corner {slow fast} {
+  lassign [::kvd_top::tile_insertion $::env(TILE_LIB_[string toupper $corner])] low high
+  dict set insertion $corner [expr {($low + $high) / 2.0}]
+}
+set tile_errors [::kvd_top::tile_errors $tiles $insertion]
+
+set pads {}
+while {[$block findInst clock_tree_pad_[llength $pads]] ne "NULL"} {
+  lappend pads clock_tree_pad_[llength $pads]
+}
+if {[llength $pads] < 2} {
+  utl::error FLW 984 "ECO: the register tree has no padding chain to measure a stage on"
+}
+set first_pad [::kvd_top::arrival "[lindex $pads 0]/Y"]
+set last_pad  [::kvd_top::arrival "[lindex $pads end]/Y"]
+set stage_delay [dict create]
+foreach corner {slow fast} {
+  dict set stage_delay $corner \
+    [expr {([dict get $last_pad $corner] - [dict get $first_pad $corner]) / ([llength $pads] - 1)}]
+}
+
+set balance_count 0
+set balance_worst ""
+for {set count 0} {$count <= 8} {incr count} {
+  set worst 0.0
+  dict for {key error} $tile_errors {
+    set corner [lindex $key 1]
+    set worst [expr {max($worst, abs($error + $count * [dict get $stage_delay $corner]))}]
+  }
+  puts [format "eco tile balance %d BUFx4  tile registers off the top's mean by %6.1f ps at worst" $count $worst]
+  if {$balance_worst eq "" || $worst < $balance_worst} {
+    set balance_count $count
+    set balance_worst $worst
+  }
+}
+utl::info FLW 985 [format "ECO: %d BUFx4 ahead of the tile trunk (stage %.1f ps slow, %.1f ps fast)" \
+  $balance_count [dict get $stage_delay slow] [dict get $stage_delay fast]]
+
+# ----------------------------------------------------------------------------
 # Violations
 # ----------------------------------------------------------------------------
 
@@ -67,7 +125,7 @@ proc eco_violations {label} {
 
 set output $::env(ECO_DIR)/6_1_fill.odb
 
-if {![eco_violations before]} {
+if {![eco_violations before] && $balance_count == 0} {
   utl::info FLW 981 "ECO: nothing to repair"
   orfs_write_db $output
   write_sdc $::env(ECO_DIR)/6_1_fill.sdc
@@ -80,7 +138,6 @@ if {![eco_violations before]} {
 
 # Only new and resized cells may move, so every placed cell is locked
 # around the legalization and released after it
-set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -88,6 +145,18 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 log_cmd global_route -start_incremental
+
+if {$balance_count > 0} {
+  set foot       [$block findInst tile_clock_foot]
+  set foot_input [$foot findITerm A]
+  set net        [$foot_input getNet]
+  lassign [$foot getLocation] foot_x foot_y
+  $foot_input disconnect
+  for {set i 0} {$i < $balance_count} {incr i} {
+    lassign [::kvd_top::trunk_buffer $pad_master tile_clock_balance_$i $foot_x $foot_y $net] buffer net
+  }
+  $foot_input connect $net
+}
 
 repair_design_helper
 repair_timing_helper -setup

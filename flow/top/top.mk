@@ -216,8 +216,7 @@ test-top-scan-sim: $(TOP_ECO)/6_final.gds $(TILE_NETLIST) $(TOP_ROOT)/scripts/to
 # ----------------------------------------------------------------------------
 
 top-picture: $(TOP_ECO)/6_final.gds
-	$(TOP_PYTHON) $(TOP_ROOT)/scripts/layout_picture.py --gds $< \
-	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --png $(TOP_ROOT)/runs/kvd_top_layout.png
+	$(TOP_PYTHON) $(TOP_ROOT)/scripts/layout_picture.py --gds $< --png $(TOP_ROOT)/runs/kvd_top_layout.png
 
 # ----------------------------------------------------------------------------
 # Checks
