@@ -43,7 +43,49 @@ corners between the clock port and the foot of the tile trunk:
 
 Design repair then found the 12 slew misses and hold repair, with its 15 ps
 margin, 528 endpoints, for which it inserted 545 hold buffers. The stage
-legalizes only new and resized cells and routes again the 1,068 nets whose
-pins changed. That route was still running when this record was written,
-so the figures after the ECO, the GDS of the ECO stage and the sign-off run
-on it are not part of this record.
+legalized only new and resized cells, routed again the 1,068 nets whose pins
+changed (no violation left), filled, and wrote the database and GDS under
+``build/kvd_top/eco``. The final report of the ECO database, extracted by
+the flow, reads:
+
+.. code-block:: text
+
+   eco      func  slow  setup worst slack    -24.0 ps  TNS      -24.0 ps
+   eco      func  slow  hold  worst slack     22.5 ps  TNS        0.0 ps
+   eco      func  fast  hold  worst slack      7.0 ps  TNS        0.0 ps
+   eco      func  slew violations 16, capacitance violations 0
+   eco      func  slow  clk skew across the hierarchy   91.0 ps (460.4 to 551.4 ps)
+   eco      func  fast  clk skew across the hierarchy   66.2 ps (310.0 to 376.3 ps)
+   eco      func  hold buffers 3564, SRAM clock taps 10
+
+The following table compares the routed top before and after the ECO stage.
+
+==========================================  ==============  ==============
+Figure                                      Routed          ECO
+==========================================  ==============  ==============
+Setup worst slack, func and mbist, SS       +61.6 ps        -24.0 ps
+Setup worst slack, shift, SS                +5,317.7 ps     +5,315.4 ps
+Hold worst slack, FF                        -0.8 ps         +7.0 ps
+Hold worst slack, SS                        +3.4 ps         +22.5 ps
+Skew across the hierarchy, SS               110.9 ps        91.0 ps
+Skew across the hierarchy, FF               74.0 ps         66.2 ps
+Tile clock pins, SS                         226.3 to 235.7  250.3 to 259.7
+SRAM clock lead, FF                         34.7 to 50.6    34.7 to 50.5
+Slew violations                             12              16
+Hold buffers                                3,067           3,564
+==========================================  ==============  ==============
+
+The tile balance and hold repair did what they were meant to do, but the
+stage made a setup miss of its own. The single failing endpoint is the
+weight ingress register ``u_weight_ingress/beat_data[50]``, fed from the port
+``s_wgt_tdata[50]`` through a hold buffer (HB4xp67, 233 ps at SS) that hold
+repair put on the port's input. The stage repaired on the flow's extraction
+of the routed database, with the new nets estimated from the global route,
+and its own closing estimate (setup +38.2 ps, hold -43.3 ps at SS) differs
+from the extraction afterwards, so the cause is likely the gap between the
+estimate and the extraction on the rerouted nets. That was not examined
+further. The 16 slew misses were not read
+further. The next round of the stage must repair setup again after hold on
+extracted parasitics, take that buffer back, and read the slew misses. The
+sign-off run on this database, the flat timing and the shift simulation
+were not made.

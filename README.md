@@ -14,7 +14,7 @@ eight times.
 
 <img src="runs/kvd_top_layout.png" width="320" alt="Routed kvd_top, 300 x 450 um">
 
-*The routed top before its ECO stage (run `top_route_1`): eight tiles, the SRAM spine between them.*
+*The routed top after its first ECO round (run `top_route_1`): eight tiles, the SRAM spine between them.*
 
 The design is **not signed off**. The tile's full sign-off run (recorded
 in `runs/signoff.csv`) passes every check except mutants, where the bench
@@ -22,16 +22,17 @@ catches 25 of the 30 mutants drawn in the tile against the bar of 26, so its
 verdict is OPEN with that item in `signoff/pending`. Both levels are routed
 at the full size and the real clock. The tile is repaired by its ECO stage
 and written out as views for the top. The top has its clock tree (SRAM
-early taps and a tile trunk) and is routed with no router violation; its
-ECO stage, which balances the tile trunk and repairs the last hold and slew
-misses, and the top's full sign-off run are still open, so IR drop under the
+early taps and a tile trunk), is routed with no router violation and has
+been through one round of its ECO stage, which balanced the tile trunk and
+repaired hold but left one setup miss of 24 ps and 16 slew misses. A second
+ECO round and the top's full sign-off run are still open, so IR drop under the
 power virus at the top and MBIST on the final netlist are not yet measured.
 The following table gives each target against its latest measured
 figure and the run that made it.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.111 ns, no negative slack in any mode | tile signed-off timing: setup +113.2 ps at SS, hold +9.0 ps at FF, shift +6,474 ps, every mode and corner; top routed, flow extraction before its ECO: setup +61.6 ps func and mbist, +5,317.7 ps shift at SS, hold -0.8 ps at FF (3 endpoints), 12 slew misses | tile sign-off run, `top_route_1` (runs/) |
+| Core clock, SS 0.63 V 100 C | 1.111 ns, no negative slack in any mode | tile signed-off timing: setup +113.2 ps at SS, hold +9.0 ps at FF, shift +6,474 ps, every mode and corner; top after its ECO stage, flow extraction: setup -24.0 ps func and mbist at SS (one endpoint, a port input behind a hold buffer), +5,315.4 ps shift, hold +7.0 ps at FF, 16 slew misses (before the ECO: +61.6 ps, hold -0.8 ps, 12 slew misses) | tile sign-off run, `top_route_1` (runs/) |
 | Tile clock insertion | reported for the top's balance | 264.4 ps mean at SS (239.7 to 281.5), 165.2 ps at FF | `tile` ECO stage report |
 | Throughput | one batch every 256 cycles | 256 cycles between `m_out_tlast` beats | bench `test=workload` |
 | Broadcast latency | at most 5 cycles from the SRAM read | 5 (4 spine registers and the tile input register on all 1,464 tile input bits) | `scripts/broadcast_latency.py`, placed top |
@@ -39,7 +40,7 @@ figure and the run that made it.
 | Top outline | multiples of 50 um | 300 x 450 um | `top_place_5`, `scripts/check_top_floorplan.py` |
 | Channels between tiles | at most 12 um | 8.256 um | `top_place_5` |
 | SLVT share | at most 32% of cells | 0% (tile placed, top placed) | `scripts/slvt_share.py`, `top_place_6` |
-| Skew across the hierarchy | at most 100 ps | 110.9 ps at SS, 74.0 ps at FF on the routed top before its ECO (flow report, tiles by their Liberty insertion range); flat measurement not yet made | `top_route_1` |
+| Skew across the hierarchy | at most 100 ps | 91.0 ps at SS, 66.2 ps at FF after the top's ECO (110.9 and 74.0 ps before it), flow report with the tiles by their Liberty insertion range; flat measurement not yet made | `top_route_1` |
 | Static IR drop | 3% per rail at 1.25 x virus power | tile 0.133% at 1.0 x virus from the top's M7 crossings (limit 0.8%); top and every placement not measured | tile sign-off run |
 | Tile DRC, LVS, routing | no marker, no open or short | 0 router violations, DRC and LVS pass | tile sign-off run |
 | Tile clock | skew and slew | skew 41.8 ps, clock-pin slew 55.5 ps at TT (limit 60) | tile sign-off run |
