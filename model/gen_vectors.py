@@ -43,6 +43,49 @@ LATENT_SIGMA = 1.0
 WEIGHT_SIGMA = 0.05
 LATENT_SHAPE = (model.TOKENS, model.ROWS)
 
+# Directed sums for one column and the BF16 result that each must give. An
+# entry is (segment, row, weight, latent), with the segment counted from the
+# first one of the sum. Every other latent of the token is a zero.
+CORNER_SUMS = [
+    # The conversion of 900 x 2^16 + 11 rounds up to + 12 (units of 2^-8),
+    # and the next segment takes away 900 x 2^16 again.
+    ([(0, 0, 0x77, 0x77), (0, 1, 0x77, 0x77), (0, 2, 0x77, 0x77), (0, 3, 0x77, 0x77),
+      (0, 4, 0x01, 0x5B),
+      (1, 0, 0x77, 0xF7), (1, 1, 0x77, 0xF7), (1, 2, 0x77, 0xF7), (1, 3, 0x77, 0xF7)], 0x3D40),
+
+    # 2^25 - 1 ends exactly halfway with an odd, all-ones significand, so
+    # the conversion rounds up into the next binade (2^7).
+    ([(0, 0, 0x48, 0x48), (0, 1, 0x48, 0x48), (0, 2, 0x48, 0x48), (0, 3, 0x48, 0x48),
+      (0, 4, 0x48, 0x48), (0, 5, 0x48, 0x48), (0, 6, 0x48, 0x48), (0, 7, 0x48, 0x48),
+      (0, 8, 0x01, 0x81)], 0x4300),
+
+    # A zero product sets Qmax to 16, so 81 x 2^7 is the whole sum. Its
+    # leading bit is bit 13 and bit 12 is clear.
+    ([(0, 0, 0x78, 0x00), (0, 5, 0x21, 0x19)], 0x3C22),
+
+    # Rows 0 and 3 of group 0 have Q = 22 and 21, rows 4 and 5 cancel them,
+    # and the odd product 9 sits exactly 16 places below Qmax, so it is kept
+    # whole only with the right Qmax.
+    ([(0, 0, 0x58, 0x58), (0, 3, 0x58, 0x50), (0, 4, 0x58, 0xD8), (0, 5, 0x58, 0xD0),
+      (0, 8, 0x01, 0x29)], 0x3A10),
+
+    # 2^24 less 2^24 - 1 (units of 2^-14). The smaller operand is aligned by
+    # one place and has its last bit set, and the difference is one unit.
+    ([(0, 0, 0x58, 0x58), (0, 1, 0x58, 0x58), (0, 2, 0x58, 0x58), (0, 3, 0x58, 0x58),
+      (1, 0, 0x5F, 0xDF), (1, 1, 0x57, 0xD0), (1, 2, 0x3F, 0xBF), (1, 3, 0x37, 0xB0),
+      (1, 4, 0x1F, 0x9F), (1, 5, 0x02, 0xAF)], 0x3880),
+
+    # 2^24 plus 921,609 (units of 2^-14) is aligned by five places and ends
+    # exactly halfway, so it rounds down to the even 2^24 + 921,608. The third
+    # segment subtracts that value, which leaves +0.
+    ([(0, 0, 0x58, 0x58), (0, 1, 0x58, 0x58), (0, 2, 0x58, 0x58), (0, 3, 0x58, 0x58),
+      (1, 0, 0x4F, 0x4F), (1, 1, 0x01, 0x29),
+      (2, 0, 0x58, 0xD8), (2, 1, 0x58, 0xD8), (2, 2, 0x58, 0xD8), (2, 3, 0x58, 0xD8),
+      (2, 4, 0x4F, 0xCF), (2, 5, 0x01, 0xA8)], 0x0000),
+]
+
+CORNER_SEGMENTS = sum(1 + max(entry[0] for entry in entries) for entries, _ in CORNER_SUMS)
+
 
 # ----------------------------------------------------------------------------
 # Element sources
@@ -187,6 +230,62 @@ def case_special(columns):
     return [(weight_set(weights, columns, rng), [batch(first), batch(second)])]
 
 
+def redraw_repeats(weights, fixed, draw):
+    # Rows that repeat an earlier row of their tile get new free weights.
+    for tile in range(model.TILES):
+        seen = set()
+        for row in range(model.ROWS):
+            free = ~fixed[row]
+            while tuple(weights[tile, row]) in seen:
+                weights[tile, row, free] = draw(int(free.sum()))
+            seen.add(tuple(weights[tile, row]))
+
+
+def case_corners(columns):
+    # Each directed column has its own segments, as many columns as fit, and
+    # each of its sums is carried by its own token. All tiles get the same
+    # directed weights.
+    rng = np.random.default_rng([6, columns])
+
+    def draw(size):
+        return special_codes(rng, size)
+
+    weights = distinct_weights(draw, columns)
+    fixed = np.zeros((model.ROWS, columns), dtype=bool)
+    directed_columns = min(columns, model.SEGMENTS // CORNER_SEGMENTS)
+    batch_count = -(-directed_columns * len(CORNER_SUMS) // model.TOKENS)
+    batches = [special_codes(rng, LATENT_SHAPE) for _ in range(batch_count)]
+    directed = []
+
+    segment = 0
+    for column in range(directed_columns):
+        for number, (entries, result) in enumerate(CORNER_SUMS):
+            batch_index, token = divmod(column * len(CORNER_SUMS) + number, model.TOKENS)
+            latents = batches[batch_index]
+            span = 1 + max(entry[0] for entry in entries)
+            rows = slice(model.SEGMENT_ELEMENTS * segment, model.SEGMENT_ELEMENTS * (segment + span))
+            weights[:, rows, column] = 0x00
+            fixed[rows, column] = True
+            latents[token] = rng.choice([0x00, 0x80], model.ROWS)
+            for offset, row, weight, latent in entries:
+                element = model.SEGMENT_ELEMENTS * (segment + offset) + row
+                weights[:, element, column] = weight
+                latents[token, element] = latent
+            directed.append((batch_index, token, column, result))
+            segment += span
+    redraw_repeats(weights, fixed, draw)
+
+    # Each directed sum must still give its own result
+    for batch_index, token, column, result in directed:
+        for tile in range(model.TILES):
+            value = model.accumulate(batches[batch_index][token].tolist(), weights[tile, :, column].tolist())
+            if model.bf16_round(value) != result:
+                raise RuntimeError(f"corner sum of column {column}, token {token} of batch {batch_index} "
+                                   f"gives {model.bf16_round(value):04x}, expected {result:04x}")
+
+    return [(weight_set(weights, columns, rng), [batch(latents) for latents in batches])]
+
+
 def case_basic(columns):
     rng = np.random.default_rng([5, columns])
     weights = distinct_weights(lambda size: uniform_codes(rng, size), columns)
@@ -200,11 +299,12 @@ CASES = {
     "virus":    case_virus,
     "layers":   case_layers,
     "special":  case_special,
+    "corners":  case_corners,
     "basic":    case_basic,
 }
 
 TARGETS = [
-    (MAIN_DATA,  COLUMNS,       ["workload", "virus", "layers", "special", "basic"]),
+    (MAIN_DATA,  COLUMNS,       ["workload", "virus", "layers", "special", "corners", "basic"]),
     (OTHER_DATA, OTHER_COLUMNS, ["basic", "special"]),
 ]
 

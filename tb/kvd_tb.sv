@@ -880,6 +880,9 @@ module kvd_tb;
     restart_case();
     open_sources(latent_total, weight_total);
     complete_case();
+
+    // Directed column sums (rounding, normalization, alignment corners)
+    run_case("corners", 0, 0);
   endtask
 
   task automatic test_ring_access();

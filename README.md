@@ -17,9 +17,10 @@ eight times.
 *The routed top after its first ECO round (run `top_route_1`): eight tiles, the SRAM spine between them.*
 
 The design is **not signed off**. The tile's full sign-off run (recorded
-in `runs/signoff.csv`) passes every check except mutants, where the bench
-catches 25 of the 30 mutants drawn in the tile against the bar of 26, so its
-verdict is OPEN with that item in `signoff/pending`. Both levels are routed
+in `runs/signoff.csv`) passed every check except mutants (25 of 30 against
+the bar of 26). The bench has since gained directed column sums (`corners`)
+that bring the tile's mutant check to 29 of 30; the tile's full run has not
+been repeated with them. Both levels are routed
 at the full size and the real clock. The tile is repaired by its ECO stage
 and written out as views for the top. The top has its clock tree (SRAM
 early taps and a tile trunk), is routed with no router violation and has
@@ -47,7 +48,7 @@ figure and the run that made it.
 | Virus against workload power | at least 1.4 | not measured | |
 | MBIST | passes on the final netlist | passes on the RTL (bench `test=mbist_pass`, `test=mbist_fault`, `test=mbist_layer`); netlist not yet | |
 | Cells | tile 27,000, top 16,000, total 232,000 (estimates) | tile 41,543 placed, top 18,384 placed, total 350,728 | `tile-p6`, `top_place_6` |
-| Bench | every run passes | 12 of 12; mutants 29 of 30 and 20 of 20; coverage 99.6% of lines, 99.5% of branches | CI |
+| Bench | every run passes | 12 of 12 (7.6 s of simulation); top mutants 29 of 30 and 20 of 20; tile mutants 29 of 30 and 19 of 20 with the directed `corners` data; coverage 100% of lines and branches | signoff --only bench, mutants, coverage (build/tilemut_*) |
 
 `COLUMNS` is 3 because three columns come nearest the cell estimates
 (*Agrigento-KVD engine specification*, section 1.1), so the engine returns 24
