@@ -5,10 +5,9 @@ Agrigento-KVD design review
 1 Findings
 ==========
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. The following table keeps each fault that they
-showed with a failing case, its severity, the fix, and the test or run that
-covers it. A second reading of the plan found three more cases (R10 to R12),
+The review of the plan, made before design work from the requirements and
+the plan alone, found the faults that the following table keeps, each with
+a failing case, its severity, the fix, and the test or run that covers it. A second reading of the plan found three more cases (R10 to R12),
 and the first simulations of the RTL found R13. The status column says whether the covering test or run
 has been done.
 

@@ -8,6 +8,10 @@ TOP_RESULTS   = $(TOP_BUILD)/results/asap7/kvd_top/base
 TOP_REPORTS   = $(TOP_BUILD)/reports/asap7/kvd_top/base
 TOP_ECO       = $(TOP_BUILD)/eco
 TOP_CORES    ?= 4
+# Detailed routing, the final stage and the ECO run on eight threads, at
+# 17.8 GB for the router on run top_route_1. Results repeat only at a fixed
+# count, so it is pinned here rather than taken from the machine.
+TOP_ROUTE_CORES ?= 8
 TOP_PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 TOP_OPENROAD  = openroad -no_init -no_splash -exit
 
@@ -138,18 +142,18 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb \
                             $(foreach mode,$(TOP_MODES),$(TOP_REPORTS)/5_1_grt_timing_$(mode).rpt)
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds &: $(TOP_RESULTS)/5_route.odb $(TILE_GDS)
-	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # ECO on the routed database, then the final report and GDS again
 $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds &: $(TOP_RESULTS)/6_final.odb $(TOP_ROOT)/flow/top/eco.tcl \
                                                  $(TOP_ROOT)/constraints/kvd_top_flow.sdc
 	mkdir -p $(TOP_ECO)/logs $(TOP_ECO)/reports
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco \
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_INPUT=$(TOP_RESULTS)/6_final.odb ECO_DIR=$(TOP_ECO) ECO_SIGNOFF=$(TOP_ROOT)/build/signoff/kvd_top
-	$(TOP_ECO_ORFS) do-6_report do-gds
+	$(TOP_ECO_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-6_report do-gds
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -256,6 +260,9 @@ signoff: $(TILE_GDS) $(TILE_NETLIST) $(TOP_ECO)/6_final.gds
 	$(MAKE) --no-print-directory tile-power-sources || status=1; \
 	$(TOP_PYTHON) scripts/xprop_check.py || status=1; \
 	$(TOP_PYTHON) scripts/columns_check.py || status=1; \
+	$(MAKE) --no-print-directory -k own-signoff || status=1; \
+	$(MAKE) --no-print-directory test-own-signoff || status=1; \
+	$(MAKE) --no-print-directory test-own-signoff-layout || status=1; \
 	exit $$status
 
 top-clean:
