@@ -495,25 +495,36 @@ the supply sources of section 3.4. The bench run can be changed with ``-D
 workload=...``, which the power ratio script uses for the sustained
 workload.
 
-The following table gives the checks of the last whole run (``tile-so1``,
-``make tile-signoff``).
+The following table gives the checks of the last whole run (``tile-so3``,
+``signoff run signoff/kvd_tile.toml -j 4 --record``), whose verdict is
+SIGNOFF PASS.
 
 =============================================  ===========================================
 Checks                                         Result
 =============================================  ===========================================
-lock, design, bench, coverage, gatesim         pass
+lock, design, bench, coverage, gatesim         pass (gatesim: all 12 bench runs, MBIST included,
+                                               on both netlists from four starts)
 size, equiv, rtl, structure, crossings         pass (equivalence with ``scan_en`` = 0)
 placement, grid, routing, power, ir            pass, drop 0.13% at 18.5 mW
 drc, lvs                                       pass (no marker beyond stock blocks')
 corners, parasitics, slack, clocks             pass, setup +113.2 ps, hold +9.0 ps
 electrical, sdc, constrained, exceptions       pass
-mutants                                        open, 25 of 30 caught (bar 85%)
-record                                         figures written to ``runs/signoff.csv``
+mutants                                        pass, 29 of 30 and 19 of 20 in control
+record                                         figures written to ``runs/signoff.csv``, equal to
+                                               those of ``tile-so2``
 frozen, macros, antenna, rebuilt, levels,      not applicable
 goals, faults
 =============================================  ===========================================
 
-The mutants bar is held by the bench, and the record check compares the
-next whole run with the figures written. The clock slew at the registers is
+Two mutants survive, and neither shows at the top's ports in the bench's
+zero-delay simulation. Mutant 14 inverts the clock of a row clock gate: the
+write moves to the falling edge with the same data, and no read of that row
+falls in the same cycle. Mutant 98 holds the write stage's valid at 1: the
+sequencer's empty slots never carry the matching token index, except in the
+flush after a core reset, whose rows are written again before they are read.
+Both are weaknesses of the bench, not of the design; a test that would catch
+them needs either a read in the write's cycle (which the schedule never
+makes) or a look at the accumulator rows right after the flush. The record
+check compares the next whole run with the figures written. The clock slew at the registers is
 55.5 ps at TT against a limit of 60 ps, the nearest of the timing figures
 to its limit.

@@ -24,3 +24,4 @@ tile-so1,kvd_tile,signoff,113.2,0.0,9.0,0,0,6376,47679,2cacfdc,"signoff FAIL: 24
 tile-so2,kvd_tile,signoff,113.2,0.0,9.0,0,0,6376,47679,2cacfdc,"signoff --record: 25 pass; gatesim passes with the SRAM wrapper reset fix; mutants open 25/30; record fails only on its stale pending row"
 top_route_1,kvd_top,route,61.6,0.0,-0.8,0,0,,,376dca9,"0 router violations, 24 min on 8 threads, 17.8 GB; 12 slew misses; skew across the hierarchy 110.9 ps SS and 74.0 ps FF from the flow's extraction; ECO balances the tile trunk with 1 BUFx4 and inserts 545 hold buffers, ECO in top_eco_1"
 top_eco_1,kvd_top,eco,-24.0,-24.0,7.0,0,0,,,ba877bd,"tile trunk +1 BUFx4, 545 hold buffers, 1068 nets rerouted with 0 violations; skew across the hierarchy 91.0 ps SS and 66.2 ps FF; one setup miss at s_wgt_tdata[50] behind an HB4xp67 hold buffer; 16 slew misses; record in top_route_1"
+tile-so3,kvd_tile,signoff,113.2,0.0,9.0,0,0,6376,47679,5c002b1,"signoff --record from a rebuilt build folder (make tile-eco tile-views repeated tile-r2 exactly): SIGNOFF PASS, 26 pass; mutants 29/30 and control 19/20 with the corners data; drop 0.133% at virus power 18.5 mW; 16 min on 4 jobs"
