@@ -2,6 +2,7 @@
 # eco.tcl    kvd_top setup, hold and slew repair on the routed database
 # ============================================================================
 
+package require json
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -133,88 +134,204 @@ if {![eco_violations before] && $balance_count == 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Repair
+# Repair rounds
 # ----------------------------------------------------------------------------
 
-# Only new and resized cells may move, so every placed cell is locked
-# around the legalization and released after it
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+# A net that the repair changes is timed on its global-route estimate until
+# it is extracted again, and on run top_route_1 that estimate was 62 ps
+# kinder than the extraction afterwards at one input port behind a hold
+# buffer. Each round therefore ends with the touched nets routed in detail
+# and the whole block extracted again, and the next round repairs on that
+# extraction. The rounds stop when nothing fails or after ECO_ROUNDS, two
+# by default: a third round stopped in repair_design with RSZ-0074 (no
+# global-route tree for a net that round 2 had routed again), so a later
+# round needs the block reloaded first.
+set_thread_count $::env(NUM_CORES)
+define_process_corner -ext_model_index 0 X
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 
-remove_fillers
-log_cmd global_route -start_incremental
+# Slew at the first load of a stream input. The stream pins lie on the die
+# edge, a tile away from the spine, and their port buffers sit at the spine
+# edge (port_buffers.tcl). Hold repair puts its buffers on the port net
+# itself, and where one lands deeper in the spine the wire from the pin
+# grows past the 320 ps slew limit; repair_design does not buffer a net
+# that a port drives (run top_route_1: 12 such nets before the ECO, 16
+# after its first round, all s_wgt_tdata bits). Each such net gets a BUFx4
+# at the spine edge at its pin's height, ahead of its loads, as the other
+# stream ports have their own buffer there.
+proc port_repeaters {round} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set floorplan_file [open $::env(KVD_TOP_FLOORPLAN)]
+  set spine [dict get [json::json2dict [read $floorplan_file]] spine]
+  close $floorplan_file
+  set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 
-if {$balance_count > 0} {
-  set foot       [$block findInst tile_clock_foot]
-  set foot_input [$foot findITerm A]
-  set net        [$foot_input getNet]
-  lassign [$foot getLocation] foot_x foot_y
-  $foot_input disconnect
-  for {set i 0} {$i < $balance_count} {incr i} {
-    lassign [::kvd_top::trunk_buffer $pad_master tile_clock_balance_$i $foot_x $foot_y $net] buffer net
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL"} {
+      set net [$bterm getNet]
+    } else {
+      set slash [string last / $name]
+      set inst  [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$slash < 0 || $inst eq "NULL"} {
+        continue
+      }
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+    }
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
+      continue
+    }
+    set bterm [lindex [$net getBTerms] 0]
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    dict set nets [$net getName] $bterm
   }
-  $foot_input connect $net
-}
-
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
-
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set count 0
+  dict for {name bterm} $nets {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[$box xMin] < $die_middle} {
+      set x [expr {[lindex $spine 0] + 0.5}]
+    } else {
+      set x [expr {[lindex $spine 1] - 1.5}]
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [sta::find_net $name] \
+      -location [list $x $y] -buffer_name port_repeater_${round}_$count
+    incr count
   }
+  utl::info FLW 989 "ECO round $round: $count port nets over the slew limit get a repeater at the spine edge"
+  return $count
 }
-log_cmd detailed_placement {*}$::env(KVD_DETAIL_PLACEMENT_ARGS)
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Nets whose pins changed or moved lose their wires and are routed again
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq \
-      [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
+proc eco_round {round balance_count pad_master} {
+  set block [ord::get_db_block]
+
+  # Only new and resized cells may move, so every placed cell is locked
+  # around the legalization and released after it
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+
+  remove_fillers
+  log_cmd global_route -start_incremental
+
+  if {$balance_count > 0} {
+    set foot       [$block findInst tile_clock_foot]
+    set foot_input [$foot findITerm A]
+    set net        [$foot_input getNet]
+    lassign [$foot getLocation] foot_x foot_y
+    $foot_input disconnect
+    for {set i 0} {$i < $balance_count} {incr i} {
+      lassign [::kvd_top::trunk_buffer $pad_master tile_clock_balance_$i $foot_x $foot_y $net] buffer net
+    }
+    $foot_input connect $net
+  }
+
+  repair_design_helper
+  port_repeaters $round
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+  port_repeaters ${round}h
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
+  log_cmd detailed_placement {*}$::env(KVD_DETAIL_PLACEMENT_ARGS)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets whose pins changed or moved lose their wires and are routed again
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq \
+        [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 982 "ECO round $round: [dict size $touched] nets to route again"
+  if {[dict size $touched] == 0} {
+    # The repair changed nothing, so another route and extraction would
+    # give the same result
+    log_cmd global_route -end_incremental
+    log_cmd filler_placement $::env(FILL_CELLS)
+    global_connect
+    return 0
+  }
+
+  log_cmd global_route -end_incremental
+  set drc_report $::env(ECO_DIR)/reports/eco_route_drc.rpt
+  if {$round > 1} {
+    set drc_report $::env(ECO_DIR)/reports/eco_route_drc_$round.rpt
+  }
+  log_cmd detailed_route -output_drc $drc_report -verbose 1
+  if {![design_is_routed]} {
+    utl::error FLW 983 "ECO round $round: nets left unrouted"
+  }
+
+  # Fill and supplies
+  log_cmd filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  # The whole block is extracted again and both corners read it
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(ECO_DIR)/eco_round_$round.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  return [dict size $touched]
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+for {set round 1} {$round <= $rounds} {incr round} {
+  set count [expr {$round == 1 ? $balance_count : 0}]
+  if {[eco_round $round $count $pad_master] == 0} {
+    utl::warn FLW 988 "ECO: round $round changed nothing, violations left on the extraction"
+    break
+  }
+  if {![eco_violations "round$round"]} {
+    utl::info FLW 986 "ECO: closed on the extraction after round $round"
+    break
+  }
+  if {$round == $rounds} {
+    utl::warn FLW 987 "ECO: violations left on the extraction after $rounds rounds"
   }
 }
-utl::info FLW 982 "ECO: [dict size $touched] nets to route again"
-
-log_cmd global_route -end_incremental
-log_cmd detailed_route -output_drc $::env(ECO_DIR)/reports/eco_route_drc.rpt -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 983 "ECO: nets left unrouted"
-}
-
-# Fill and supplies
-log_cmd filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# The new wires are estimated from the global route until the final report
-# extracts them
-estimate_parasitics -global_routing
-eco_violations after
 
 orfs_write_db $output
 write_sdc $::env(ECO_DIR)/6_1_fill.sdc

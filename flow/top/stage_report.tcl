@@ -50,6 +50,11 @@ foreach corner {slow fast} {
 }
 puts $out [format "%-8s %-5s slew violations %d, capacitance violations %d" \
   $stage $mode [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  puts $out [sta::redirect_string_end]
+}
 
 # ----------------------------------------------------------------------------
 # Clock arrivals
@@ -131,6 +136,49 @@ foreach inst [$block getInsts] {
 }
 puts $out [format "%-8s %-5s hold buffers %d, SRAM clock taps %d" $stage $mode \
   [dict get $counts hold] [dict get $counts tap]]
+
+# Hold cells in front of the SRAM inputs (design review, R8): the chain of
+# hold buffers among the buffers that drive each SRAM input pin, walked
+# back from the pin through buffers and inverters to the first other cell
+set sram_pins 0
+set sram_held 0
+set sram_cells 0
+foreach inst [$block getInsts] {
+  if {![string match fakeram_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    incr sram_pins
+    set chain 0
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set cell [[[$driver getInst] getMaster] getName]
+      if {![regexp {^(BUF|HB|INV)} $cell] || [[$driver getInst] findITerm A] eq "NULL"} {
+        break
+      }
+      if {[string match hold* [[$driver getInst] getName]]} {
+        incr chain
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$chain > 0} {
+      incr sram_held
+      incr sram_cells $chain
+    }
+  }
+}
+puts $out [format "%-8s %-5s SRAM input pins %d, %d of them behind %d hold buffers" $stage $mode \
+  $sram_pins $sram_held $sram_cells]
 
 # ----------------------------------------------------------------------------
 # Worst paths
