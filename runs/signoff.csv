@@ -12,3 +12,17 @@ kvd_tile,setup_slack_ns,0.113157
 kvd_tile,synth_cells,46077
 kvd_tile,timed_endpoints,21864
 kvd_tile,wire_length_um,175549
+kvd_top,bench_batch_interval_cycles,256
+kvd_top,cell_area_um2,3619.83
+kvd_top,core_area_um2,134933
+kvd_top,die_area_um2,135000
+kvd_top,excepted_endpoints,780
+kvd_top,exceptions,16
+kvd_top,hold_slack_ns,0.010051
+kvd_top,max_delays_ns,11.111
+kvd_top,period_ns,1.111
+kvd_top,power_mw,253.354
+kvd_top,setup_slack_ns,0.009074
+kvd_top,synth_cells,17537
+kvd_top,timed_endpoints,44556
+kvd_top,wire_length_um,366778

@@ -34,6 +34,7 @@ sdc  = ["constraints/kvd_top_shift.sdc"]
 # CI points tile_views at views written from the placed tile (-D)
 [vars]
 tile_views = "build/kvd_tile/results"
+workload   = "test=virus"
 
 [[macro]]
 name = "kvd_tile"
@@ -95,10 +96,10 @@ output_ns = [0.0, 0.445]
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "kvd_tile/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace the flip-flops after the floorplan, and the 17 chains are stitched through the tiles after global placement"
+reason = "scan flops replace the flip-flops after the floorplan, and the 17 chains are stitched through the tiles after global placement; four chains pass top flops before their tile, so a tile's scan inputs are fed by a top flop at layout and by nothing in synthesis, and they act only while scan_en is 1"
 
 # ----------------------------------------------------------------------------
 # Structure
@@ -151,8 +152,10 @@ reason = "MBIST results are held once MBIST is done and captured only while the 
 # at a 50 um pitch in a checkerboard from 25 um off the lower-left corner,
 # four straps under each pad and three points on each strap. The points are
 # those that flow/top_floorplan.py writes for the 300 x 450 um outline.
+# The power virus by default ([vars] workload); the ratio script gives the
+# sustained workload as -D workload.
 [power]
-workload = "test=virus"
+workload = "$workload"
 mode     = "func"
 sources.VDD = [
   ["M9",  16.250,  18.000], ["M9",  16.250,  25.000], ["M9",  16.250,  32.000], ["M9",  21.250,  18.000],

@@ -147,7 +147,6 @@ if {![eco_violations before] && $balance_count == 0} {
 # global-route tree for a net that round 2 had routed again), so a later
 # round needs the block reloaded first.
 set_thread_count $::env(NUM_CORES)
-define_process_corner -ext_model_index 0 X
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 
 # Slew at the first load of a stream input. The stream pins lie on the die
@@ -308,10 +307,20 @@ proc eco_round {round balance_count pad_master} {
   global_connect
   check_placement
 
-  # The whole block is extracted again and both corners read it
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(ECO_DIR)/eco_round_$round.spef
-  write_spef $spef
+  # The whole block is extracted again, in a process of its own (see
+  # eco_extract.tcl), and both corners read it
+  set checkpoint $::env(ECO_DIR)/eco_round_$round.odb
+  set spef       $::env(ECO_DIR)/eco_round_$round.spef
+  write_db $checkpoint
+  set ::env(ECO_EXTRACT_DB)   $checkpoint
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  exec $openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    $::env(KVD_ROOT)/flow/top/eco_extract.tcl >& $::env(ECO_DIR)/logs/eco_extract_$round.log
+  if {![file exists $spef]} {
+    utl::error FLW 990 "ECO round $round: extraction wrote no $spef"
+  }
+  file delete $checkpoint
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }

@@ -148,7 +148,7 @@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds &: $(TOP_RESULTS)/5_route.
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # ECO on the routed database, then the final report and GDS again
-$(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds &: $(TOP_RESULTS)/6_final.odb $(TOP_ROOT)/flow/top/eco.tcl \
+$(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds &: $(TOP_RESULTS)/6_final.odb $(TOP_ROOT)/flow/top/eco.tcl $(TOP_ROOT)/flow/top/eco_extract.tcl \
                                                  $(TOP_ROOT)/constraints/kvd_top_flow.sdc
 	mkdir -p $(TOP_ECO)/logs $(TOP_ECO)/reports
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco \

@@ -14,46 +14,56 @@ eight times.
 
 <img src="runs/kvd_top_layout.png" width="320" alt="Routed kvd_top, 300 x 450 um">
 
-*The routed top after its first ECO round (run `top_route_1`): eight tiles, the SRAM spine between them.*
+*The routed top after its ECO stage (run `top_eco_2`): eight tiles, the SRAM spine between them.*
 
-The design is **not signed off**. The tile's full sign-off run (recorded
-in `runs/signoff.csv`) passed every check except mutants (25 of 30 against
-the bar of 26). The bench has since gained directed column sums (`corners`)
-that bring the tile's mutant check to 29 of 30; the tile's full run has not
-been repeated with them. Both levels are routed
-at the full size and the real clock. The tile is repaired by its ECO stage
-and written out as views for the top. The top has its clock tree (SRAM
-early taps and a tile trunk), is routed with no router violation and has
-been through one round of its ECO stage, which balanced the tile trunk and
-repaired hold but left one setup miss of 24 ps and 16 slew misses. A second
-ECO round and the top's full sign-off run are still open, so IR drop under the
-power virus at the top and MBIST on the final netlist are not yet measured.
-The following table gives each target against its latest measured
-figure and the run that made it.
+The design is **not signed off**. The tile is signed off: its full run
+`signoff run signoff/kvd_tile.toml` says SIGNOFF PASS (run `tile-so3`, on a
+build folder rebuilt from the committed files). The top is routed at the
+full size and the real clock, repaired by its ECO stage in two extracted
+rounds, and has had its first full sign-off run (`top-so1`), whose verdict
+is SIGNOFF FAIL: 22 checks pass, among them slack in every mode and
+corner, gatesim (MBIST on the final netlist), ir, power, grid, bench,
+coverage, mutants and levels. Routing, drc and lvs fail because that ECO
+database had lost the router's patches (the stage extracted in its own
+session, which drops them; it now extracts in a process of its own), and
+electrical and clocks on two stream-input wires and one clock pin. Each
+miss stands in `signoff/pending` with its figure. The following table gives
+each target against its latest measured figure and the run that made it.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.111 ns, no negative slack in any mode | tile signed-off timing: setup +113.2 ps at SS, hold +9.0 ps at FF, shift +6,474 ps, every mode and corner; top after its ECO stage, flow extraction: setup -24.0 ps func and mbist at SS (one endpoint, a port input behind a hold buffer), +5,315.4 ps shift, hold +7.0 ps at FF, 16 slew misses (before the ECO: +61.6 ps, hold -0.8 ps, 12 slew misses) | tile sign-off run, `top_route_1` (runs/) |
-| Tile clock insertion | reported for the top's balance | 264.4 ps mean at SS (239.7 to 281.5), 165.2 ps at FF | `tile` ECO stage report |
-| Throughput | one batch every 256 cycles | 256 cycles between `m_out_tlast` beats | bench `test=workload` |
-| Broadcast latency | at most 5 cycles from the SRAM read | 5 (4 spine registers and the tile input register on all 1,464 tile input bits) | `scripts/broadcast_latency.py`, placed top |
+| Core clock, SS 0.63 V 100 C | 1.111 ns, no negative slack in any mode | tile: setup +113.2 ps SS, hold +9.0 ps FF, shift +6,476 ps (sign-off, pass); top: setup +9.1 ps, hold +10.1 ps over every mode and corner (sign-off, pass); flat across both levels: setup +12.6 ps SS, hold +6.1 ps SS and +8.1 ps FF in func, mbist and shift (pass); the flow's own extraction of the top reads -0.2 ps at one stream input | `tile-so3`, `top-so1`, `scripts/flat_timing.py` on `top-so1` |
+| Tile clock insertion | reported for the top's balance | 264.4 ps mean at SS (239.7 to 281.5), 165.2 ps at FF | tile ECO stage report |
+| Throughput | one batch every 256 cycles | 256 cycles between `m_out_tlast` beats (sign-off goal, pass) | `top-so1` |
+| Broadcast latency | at most 5 cycles from the SRAM read | 5: four spine flip-flops on every path from the SRAM outputs to the 183 input bits of each of the 8 tiles, then the tile's input register (34 items pass) | `scripts/broadcast_latency.py` on `top-so1` |
 | Tile utilization and outline | 58% at floorplan, near square | 58.0%, 101.736 x 103.680 um | `tile-p6` |
 | Top outline | multiples of 50 um | 300 x 450 um | `top_place_5`, `scripts/check_top_floorplan.py` |
 | Channels between tiles | at most 12 um | 8.256 um | `top_place_5` |
-| SLVT share | at most 32% of cells | 0% (tile placed, top placed) | `scripts/slvt_share.py`, `top_place_6` |
-| Skew across the hierarchy | at most 100 ps | 91.0 ps at SS, 66.2 ps at FF after the top's ECO (110.9 and 74.0 ps before it), flow report with the tiles by their Liberty insertion range; flat measurement not yet made | `top_route_1` |
-| Static IR drop | 3% per rail at 1.25 x virus power | tile 0.133% at 1.0 x virus from the top's M7 crossings (limit 0.8%); top and every placement not measured | tile sign-off run |
-| Tile DRC, LVS, routing | no marker, no open or short | 0 router violations, DRC and LVS pass | tile sign-off run |
-| Tile clock | skew and slew | skew 41.8 ps, clock-pin slew 55.5 ps at TT (limit 60) | tile sign-off run |
-| Virus against workload power | at least 1.4 | not measured | |
-| MBIST | passes on the final netlist | passes on the RTL (bench `test=mbist_pass`, `test=mbist_fault`, `test=mbist_layer`); netlist not yet | |
-| Cells | tile 27,000, top 16,000, total 232,000 (estimates) | tile 41,543 placed, top 18,384 placed, total 350,728 | `tile-p6`, `top_place_6` |
-| Bench | every run passes | 12 of 12 (7.6 s of simulation); top mutants 29 of 30 and 20 of 20; tile mutants 29 of 30 and 19 of 20 with the directed `corners` data; coverage 100% of lines and branches | signoff --only bench, mutants, coverage (build/tilemut_*) |
+| SLVT share | at most 32% of cells | 0.00%: 3 of 404,202 cells (tile 0 of 47,679, top 3 of 22,770) (pass) | `scripts/slvt_share.py` on `tile-so3`, `top-so1` |
+| Skew across the hierarchy | at most 100 ps | 75.0 ps at SS and 66.2 ps at FF over 49,766 registers, flat across both levels (pass) | `scripts/clock_skew.py` on `top-so1` |
+| Static IR drop | 3% per rail at 1.25 x virus power | at most 1.00% on VDD and 0.86% on VSS at every tile placement (top and tile drop added, 1.25 x virus); top alone 1.46% VDD and 1.58% VSS at 1.0 x virus against its 1.6% share; tile alone 0.133% (pass) | `scripts/ir_per_tile.py` on `top-so1`, `tile-so3` |
+| DRC, LVS, routing | no marker, no open or short | tile: pass; top: fail, patches lost by the ECO stage's extraction (see above) | `tile-so3`, `top-so1` |
+| Clock slew | at most 60 ps at TT | tile 55.5 ps; top 139.3 ps at one register (u_wgt_sram_3/macro_data[62]), on a leaf buffer 100 um away | `tile-so3`, `top-so1` |
+| Virus against workload power | at least 1.4 | 0.985: virus 167.6 mW against workload 170.1 mW of standard-cell power, top and 8 tiles (tile 0.980, top 1.024): the bench's `test=virus` data do not toggle more than the workload (fail) | `scripts/power_ratio.py` on `tile-so3`, `top-so1` |
+| MBIST | passes on the final netlist | passes: bench runs `mbist_pass`, `mbist_fault` and `mbist_layer` on the top's final netlist from four starts (gatesim 24 of 24) | `top-so1` |
+| Scan | every chain shifts on the final netlist | tile: 2 chains (2,734 and 2,733 flops); top: 17 chains, 49,915 scan flops, each pattern out after as many cycles as the chain has flops (longest 3,111) on the ECO netlist of `top_eco_2` (pass) | `tile-s1`, `scripts/top_scan_shift_sim.py` |
+| Cells | tile 27,000, top 16,000, total 232,000 (estimates) | tile 47,679 routed, top 17,537 synthesized, 18,384 placed | `tile-r2`, `top-so1`, `top_place_6` |
+| Bench | every run passes | 12 of 12; top mutants 29 of 30 and 20 of 20; tile mutants 29 of 30 and 19 of 20; coverage 100% of 568 lines and 210 branches | `top-so1`, `tile-so3` |
 
 `COLUMNS` is 3 because three columns come nearest the cell estimates
 (*Agrigento-KVD engine specification*, section 1.1), so the engine returns 24
 outputs per token. Every open sign-off item is listed with its figure in
 `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit 93714b0, its last change. The full sign-off
+runs of both levels (`tile-so3`, `top-so1`) called for no RTL change: their
+misses lie in the layout, and the two equivalence items on the tiles' scan
+inputs were a configuration matter (the scan inputs act only while
+`scan_en` is 1). A later RTL change needs a reason from a report, a review
+or a failing test, named in its commit. Coverage (100% of lines and
+branches, bar 90%) is measured in CI by `.ci/run`.
 
 ## Documents
 
