@@ -28,3 +28,4 @@ tile-so3,kvd_tile,signoff,113.2,0.0,9.0,0,0,6376,47679,5c002b1,"signoff --record
 top_eco_2,kvd_top,eco,-0.2,-0.2,14.9,0,0,,,d8bb1d2,"two extracted ECO rounds on the rebuilt top (route equal to top_route_1): tile trunk +1 BUFx4, 574 hold buffers, 21 port repeaters, 1095 and 71 nets rerouted with 0 violations; skew across the hierarchy 91.0 ps SS, 66.2 ps FF; setup miss and 2 slew misses on the port wires of s_wgt_tdata[51] and [61]"
 top-so1,kvd_top,signoff,9.1,0.0,10.1,0,,3620,,d8bb1d2,"signoff FAIL: 22 pass; routing, drc and lvs from patches dropped by the ECO extraction; 2 port slew misses; one SRAM-path clock pin at 139 ps slew TT; equiv and rtl on 4 tile scan inputs; gatesim with MBIST 24/24 on the final netlist; drop 1.46/1.58% at 253.4 mW virus TT"
 top-own1,kvd_top,own checks,12.6,0.0,6.1,,,,,d8bb1d2,"own scripts on top-so1 and tile-so3: flat timing setup +12.6 ps SS, hold +6.1 SS and +8.1 FF in func, mbist and shift; flat skew 75.0 ps SS and 66.2 ps FF over 49,766 registers; drop at every tile placement at most 1.00% VDD and 0.86% VSS at 1.25 x virus; SLVT 0.00%; broadcast 5 cycles; power ratio 0.985 (fail); top scan shift 17 chains pass"
+top-so2,kvd_top,signoff,9.1,0.0,10.1,0,0,3620,,a8a28ad,"signoff FAIL only on three stale pending rows (routing, drc, lvs now clean after the ECO kept its patches): 24 pass; open electrical (2 port slew misses) and clocks (one register at 139 ps TT)"

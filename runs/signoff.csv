@@ -22,7 +22,7 @@ kvd_top,hold_slack_ns,0.010051
 kvd_top,max_delays_ns,11.111
 kvd_top,period_ns,1.111
 kvd_top,power_mw,253.354
-kvd_top,setup_slack_ns,0.009074
+kvd_top,setup_slack_ns,0.009069
 kvd_top,synth_cells,17537
 kvd_top,timed_endpoints,44556
 kvd_top,wire_length_um,366778

@@ -1,6 +1,6 @@
-=================================================
-Run top-so1: first full sign-off run of the top
-=================================================
+=============================================================
+Runs top-so1 and top-so2: the top's first full sign-off runs
+=============================================================
 
 Command: ``signoff run signoff/kvd_top.toml -j 10 --record`` (signoff 1.6d,
 25 minutes, drc the last to finish), on the ECO database of run ``top_eco_2``
@@ -79,3 +79,55 @@ Failures and their causes, as read from the report:
   They act only while scan_en is 1, which both checks hold at 0; the
   configuration now holds the tiles' scan inputs at 0 as well, with that
   reason.
+
+Run top-so2: the same, after the ECO stage ran again
+=====================================================
+
+The ECO stage ran again with its extraction in a process of its own
+(commit a8a28ad); every round gave the same figures as in ``top_eco_2``
+(round 1 setup -50.9 ps, round 2 -0.2 ps SS, hold +14.9 ps FF, 2 slew
+misses), and the database kept the router's patches. The full run
+(``signoff run signoff/kvd_top.toml -j 12 --record``, 22 minutes) printed::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 20 s
+  PASS  size         2 of 2 items passed, 26 s
+  PASS  structure    7 of 7 items passed, 31 s
+  PASS  design       14 of 14 items passed, 33 s
+  PASS  equiv        6 of 6 items passed, 60 s
+  PASS  parasitics   3 of 3 items passed, 64 s
+  OPEN  electrical   10 of 19 items passed, 64 s
+  PASS  corners      14 of 14 items passed, 66 s
+  PASS  slack        54 of 54 items passed, 66 s
+  PASS  crossings    8 of 8 items passed, 78 s
+  PASS  grid         7 of 7 items passed, 130 s
+  PASS  bench        16 of 16 items passed, 185 s
+  OPEN  clocks       21 of 24 items passed, 250 s
+  PASS  constrained  26 of 26 items passed, 250 s
+  PASS  gatesim      24 of 24 items passed, 260 s
+  PASS  exceptions   3 of 3 items passed, 260 s
+  PASS  sdc          30 of 30 items passed, 261 s
+  PASS  macros       15 of 15 items passed, 269 s
+  PASS  coverage     3 of 3 items passed, 274 s
+  PASS  rtl          6 of 6 items passed, 277 s
+  PASS  power        4 of 4 items passed, 286 s
+  PASS  ir           2 of 2 items passed, 525 s
+  FAIL  lvs          7 of 8 items passed, 533 s
+  FAIL  routing      6 of 7 items passed, 554 s
+  PASS  mutants      2 of 2 items passed, 591 s
+  FAIL  drc          3 of 4 items passed, 1322 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL kvd_top (not signed off): 24 passed; failed: routing, drc, lvs; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Routing, drc and lvs now find nothing: each fails only because its pending
+row from top-so1 was still listed ("nothing fails under the pending row"),
+and those rows are removed. The 7 database wires missing from the GDS in
+top-so1 were part of the same loss. equiv and rtl pass with the tiles' scan
+inputs held at 0. Electrical and clocks are open on their pending rows.
+Setup slack +9.1 ps, hold +10.1 ps, 253.4 mW, drop as in top-so1.
