@@ -47,7 +47,7 @@ against its latest measured figure and the run that made it.
 | Clock slew | at most 60 ps at TT | tile 55.5 ps; top 139.3 ps at one register (u_wgt_sram_3/macro_data[62]), on a leaf buffer 100 um away | `tile-so3`, `top-so1` |
 | Virus against workload power | at least 1.4 | 0.985: virus 167.6 mW against workload 170.1 mW of standard-cell power, top and 8 tiles (tile 0.980, top 1.024): the bench's `test=virus` data do not toggle more than the workload (fail) | `scripts/power_ratio.py` on `tile-so3`, `top-so1` |
 | MBIST | passes on the final netlist | passes: bench runs `mbist_pass`, `mbist_fault` and `mbist_layer` on the top's final netlist from four starts (gatesim 24 of 24) | `top-so1`, `top-so2` |
-| Scan | every chain shifts on the final netlist | tile: 2 chains (2,734 and 2,733 flops); top: 17 chains, 49,915 scan flops, each pattern out after as many cycles as the chain has flops (longest 3,111) on the ECO netlist of `top_eco_2` (pass) | `tile-s1`, `scripts/top_scan_shift_sim.py` |
+| Scan | every chain shifts on the final netlist | tile: 2 chains (2,734 and 2,733 flops); top: 17 chains, 49,915 scan flops, each pattern out after as many cycles as the chain has flops (longest 3,111) on the ECO netlist of `top_eco_2` (pass; with one scan input tied low it fails on that chain, as it must) | `tile-s1`, `scripts/top_scan_shift_sim.py` |
 | Cells | tile 27,000, top 16,000, total 232,000 (estimates) | tile 47,679 routed, top 17,537 synthesized, 18,384 placed | `tile-r2`, `top-so1`, `top_place_6` |
 | Bench | every run passes | 12 of 12; top mutants 29 of 30 and 20 of 20; tile mutants 29 of 30 and 19 of 20; coverage 100% of 568 lines and 210 branches | `top-so1`, `tile-so3` |
 
