@@ -29,3 +29,4 @@ top_eco_2,kvd_top,eco,-0.2,-0.2,14.9,0,0,,,d8bb1d2,"two extracted ECO rounds on 
 top-so1,kvd_top,signoff,9.1,0.0,10.1,0,,3620,,d8bb1d2,"signoff FAIL: 22 pass; routing, drc and lvs from patches dropped by the ECO extraction; 2 port slew misses; one SRAM-path clock pin at 139 ps slew TT; equiv and rtl on 4 tile scan inputs; gatesim with MBIST 24/24 on the final netlist; drop 1.46/1.58% at 253.4 mW virus TT"
 top-own1,kvd_top,own checks,12.6,0.0,6.1,,,,,d8bb1d2,"own scripts on top-so1 and tile-so3: flat timing setup +12.6 ps SS, hold +6.1 SS and +8.1 FF in func, mbist and shift; flat skew 75.0 ps SS and 66.2 ps FF over 49,766 registers; drop at every tile placement at most 1.00% VDD and 0.86% VSS at 1.25 x virus; SLVT 0.00%; broadcast 5 cycles; power ratio 0.985 (fail); top scan shift 17 chains pass"
 top-so2,kvd_top,signoff,9.1,0.0,10.1,0,0,3620,,a8a28ad,"signoff FAIL only on three stale pending rows (routing, drc, lvs now clean after the ECO kept its patches): 24 pass; open electrical (2 port slew misses) and clocks (one register at 139 ps TT)"
+top-so3,kvd_top,signoff,9.1,0.0,10.1,0,0,3620,,ac2845f,"signoff OPEN: 27 pass; open electrical (2 stream-input slew misses) and clocks (one register at 139.3 ps clock slew TT), both on signoff/pending"

@@ -1,6 +1,6 @@
-=============================================================
-Runs top-so1 and top-so2: the top's first full sign-off runs
-=============================================================
+=======================================================================
+Runs top-so1, top-so2 and top-so3: the top's first full sign-off runs
+=======================================================================
 
 Command: ``signoff run signoff/kvd_top.toml -j 10 --record`` (signoff 1.6d,
 25 minutes, drc the last to finish), on the ECO database of run ``top_eco_2``
@@ -131,3 +131,45 @@ and those rows are removed. The 7 database wires missing from the GDS in
 top-so1 were part of the same loss. equiv and rtl pass with the tiles' scan
 inputs held at 0. Electrical and clocks are open on their pending rows.
 Setup slack +9.1 ps, hold +10.1 ps, 253.4 mW, drop as in top-so1.
+
+Run top-so3: the same database with the stale rows removed
+===========================================================
+
+The same command on the same ECO database (commit ac2845f), 22 minutes,
+printed::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 22 s
+  PASS  size         2 of 2 items passed, 28 s
+  PASS  structure    7 of 7 items passed, 37 s
+  PASS  design       14 of 14 items passed, 38 s
+  PASS  equiv        6 of 6 items passed, 63 s
+  PASS  parasitics   3 of 3 items passed, 64 s
+  OPEN  electrical   10 of 19 items passed, 65 s
+  PASS  slack        54 of 54 items passed, 66 s
+  PASS  corners      14 of 14 items passed, 68 s
+  PASS  crossings    8 of 8 items passed, 89 s
+  PASS  grid         7 of 7 items passed, 111 s
+  PASS  bench        16 of 16 items passed, 116 s
+  PASS  gatesim      24 of 24 items passed, 210 s
+  PASS  constrained  26 of 26 items passed, 225 s
+  OPEN  clocks       21 of 24 items passed, 225 s
+  PASS  power        4 of 4 items passed, 226 s
+  PASS  exceptions   3 of 3 items passed, 228 s
+  PASS  sdc          30 of 30 items passed, 239 s
+  PASS  macros       15 of 15 items passed, 247 s
+  PASS  coverage     3 of 3 items passed, 252 s
+  PASS  rtl          6 of 6 items passed, 259 s
+  PASS  ir           2 of 2 items passed, 426 s
+  PASS  lvs          7 of 7 items passed, 468 s
+  PASS  routing      6 of 6 items passed, 487 s
+  PASS  mutants      2 of 2 items passed, 549 s
+  PASS  drc          3 of 3 items passed, 1296 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN kvd_top (not signed off): 27 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record

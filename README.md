@@ -20,12 +20,10 @@ The design is **not signed off**. The tile is signed off: its full run
 `signoff run signoff/kvd_tile.toml` says SIGNOFF PASS (run `tile-so3`, on a
 build folder rebuilt from the committed files). The top is routed at the
 full size and the real clock and repaired by its ECO stage in two extracted
-rounds. Its second full sign-off run (`top-so2`) passes 24 checks, among
-them slack in every mode and corner, routing, drc, lvs, gatesim (MBIST on
-the final netlist), ir, power, equiv, rtl, bench, coverage, mutants and
-levels; it says FAIL only because three pending rows of the first run
-(`top-so1`) were still listed for checks that now pass, and those rows are
-removed. Two checks stay open: electrical (two stream-input wires over the
+rounds. Its last full sign-off run (`top-so3`) says SIGNOFF OPEN: 27 checks
+pass, among them slack in every mode and corner, routing, drc, lvs,
+gatesim (MBIST on the final netlist), ir, power, equiv, rtl, bench,
+coverage, mutants and levels, and two stay open on their pending rows: electrical (two stream-input wires over the
 slew limit) and clocks (one register at 139 ps of clock slew). The power
 virus does not reach 1.4 times the workload's power. Each miss stands in
 `signoff/pending` with its figure. The following table gives each target
@@ -33,7 +31,7 @@ against its latest measured figure and the run that made it.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.111 ns, no negative slack in any mode | tile: setup +113.2 ps SS, hold +9.0 ps FF, shift +6,476 ps (sign-off, pass); top: setup +9.1 ps, hold +10.1 ps over every mode and corner (sign-off, pass, `top-so2`); flat across both levels: setup +12.6 ps SS, hold +6.1 ps SS and +8.1 ps FF in func, mbist and shift (pass); the flow's own extraction of the top reads -0.2 ps at one stream input | `tile-so3`, `top-so2`, `scripts/flat_timing.py` on `top-so1` |
+| Core clock, SS 0.63 V 100 C | 1.111 ns, no negative slack in any mode | tile: setup +113.2 ps SS, hold +9.0 ps FF, shift +6,476 ps (sign-off, pass); top: setup +9.1 ps, hold +10.1 ps over every mode and corner (sign-off, pass, `top-so3`); flat across both levels: setup +12.6 ps SS, hold +6.1 ps SS and +8.1 ps FF in func, mbist and shift (pass); the flow's own extraction of the top reads -0.2 ps at one stream input | `tile-so3`, `top-so3`, `scripts/flat_timing.py` on `top-so1` |
 | Tile clock insertion | reported for the top's balance | 264.4 ps mean at SS (239.7 to 281.5), 165.2 ps at FF | tile ECO stage report |
 | Throughput | one batch every 256 cycles | 256 cycles between `m_out_tlast` beats (sign-off goal, pass) | `top-so1` |
 | Broadcast latency | at most 5 cycles from the SRAM read | 5: four spine flip-flops on every path from the SRAM outputs to the 183 input bits of each of the 8 tiles, then the tile's input register (34 items pass) | `scripts/broadcast_latency.py` on `top-so1` |
@@ -43,7 +41,7 @@ against its latest measured figure and the run that made it.
 | SLVT share | at most 32% of cells | 0.00%: 3 of 404,202 cells (tile 0 of 47,679, top 3 of 22,770) (pass) | `scripts/slvt_share.py` on `tile-so3`, `top-so1` |
 | Skew across the hierarchy | at most 100 ps | 75.0 ps at SS and 66.2 ps at FF over 49,766 registers, flat across both levels (pass) | `scripts/clock_skew.py` on `top-so1` |
 | Static IR drop | 3% per rail at 1.25 x virus power | at most 1.00% on VDD and 0.86% on VSS at every tile placement (top and tile drop added, 1.25 x virus); top alone 1.46% VDD and 1.58% VSS at 1.0 x virus against its 1.6% share; tile alone 0.133% (pass) | `scripts/ir_per_tile.py` on `top-so1`, `tile-so3` |
-| DRC, LVS, routing | no marker, no open or short | tile: pass; top: pass (after top-so1 failed on patches that the ECO stage's extraction had dropped) | `tile-so3`, `top-so2` |
+| DRC, LVS, routing | no marker, no open or short | tile: pass; top: pass (after top-so1 failed on patches that the ECO stage's extraction had dropped) | `tile-so3`, `top-so3` |
 | Clock slew | at most 60 ps at TT | tile 55.5 ps; top 139.3 ps at one register (u_wgt_sram_3/macro_data[62]), on a leaf buffer 100 um away | `tile-so3`, `top-so1` |
 | Virus against workload power | at least 1.4 | 0.985: virus 167.6 mW against workload 170.1 mW of standard-cell power, top and 8 tiles (tile 0.980, top 1.024): the bench's `test=virus` data do not toggle more than the workload (fail) | `scripts/power_ratio.py` on `tile-so3`, `top-so1` |
 | MBIST | passes on the final netlist | passes: bench runs `mbist_pass`, `mbist_fault` and `mbist_layer` on the top's final netlist from four starts (gatesim 24 of 24) | `top-so1`, `top-so2` |
