@@ -322,6 +322,15 @@ def case_basic(columns):
     return [(wgt, batches)]
 
 
+def case_constant(columns):
+    # Twelve batches of 1.0 against weights of 1.0, in the virus's place for
+    # the power floor. Rows repeat, so no bench run takes this case.
+    weights = np.full((model.TILES, model.ROWS, columns), 0x38, dtype=np.int64)
+    latents = np.full(LATENT_SHAPE, 0x38, dtype=np.int64)
+    wgt = model.pack_weights(weights.tolist(), columns)
+    return [(wgt, [batch(latents) for _ in range(VIRUS_BATCHES)])]
+
+
 CASES = {
     "workload": case_workload,
     "virus":    case_virus,

@@ -6,7 +6,8 @@ TOP_SIGNOFF  ?= build/signoff/kvd_top
 TILE_SIGNOFF ?= build/signoff/kvd_tile
 OWN_CHECKS   ?= build/own_checks
 
-.PHONY: own-signoff flat-timing clock-skew ir-per-tile power-ratio slvt-share broadcast-latency test-own-signoff
+.PHONY: own-signoff flat-timing clock-skew ir-per-tile power-ratio slvt-share broadcast-latency test-own-signoff \
+        power-split
 
 own-signoff: flat-timing clock-skew ir-per-tile power-ratio slvt-share broadcast-latency
 
@@ -25,6 +26,13 @@ power-ratio:
 	signoff run signoff/kvd_top.toml --only power -D workload=test=workload --out build/power_ratio/kvd_top
 	$(PYTHON) scripts/power_ratio.py --tile-virus $(TILE_SIGNOFF) --tile-workload build/power_ratio/kvd_tile \
 	  --top-virus $(TOP_SIGNOFF) --top-workload build/power_ratio/kvd_top
+
+# Power by group on the power check's own inputs, with constant operands,
+# no data activity and every data net switching in each cycle. A report,
+# not a check: it runs after power-ratio, outside make signoff.
+power-split:
+	$(PYTHON) scripts/power_split.py --tile-virus $(TILE_SIGNOFF) --tile-workload build/power_ratio/kvd_tile \
+	  --top-virus $(TOP_SIGNOFF) --top-workload build/power_ratio/kvd_top --out build/power_split
 
 slvt-share:
 	$(PYTHON) scripts/slvt_share.py --tile-netlist $(TILE_SIGNOFF)/layout/final.v --top-netlist $(TOP_SIGNOFF)/layout/final.v
