@@ -28,6 +28,8 @@ help:
 	@echo "kvd_tile: tile-synth tile-floorplan tile-place tile-check tile-early ci-tile tile-clean"
 	@echo "          tile-cts tile-route tile-final tile-eco tile-views tile-scan-sim tile-picture"
 	@echo "          tile-power-sources tile-signoff test-scan-sim"
+	@echo "kvd_top:  top-synth top-place top-cts top-grt top-route top-final top-eco top-signoff"
+	@echo "both:     signoff own-signoff power-split views check-views"
 
 # ==================================================================
 # kvd_tile
@@ -276,3 +278,4 @@ tile-clean:
 -include flow/top/top.mk
 include flow/ci.mk
 include scripts/own_checks.mk
+include flow/views.mk
