@@ -119,3 +119,34 @@ $(VIEWS)/kvd_top/kvd_top_%.sdc: $(VIEW_TOP_DB) $(VIEW_TOP_SO)/parasitics/SS.spef
 
 check-views: views
 	$(PYTHON) scripts/check_views.py --views $(VIEWS)
+
+# ==================================================================
+# Deliverables of the statement of work
+# ==================================================================
+
+# The signed-off databases, the virus activity that the power and IR
+# checks read, the IR reports with the drop at every tile placement, and
+# the MBIST runs of the gate-level simulation on the top's final netlist
+DELIVERABLES := build/deliverables
+
+.PHONY: deliverables
+
+deliverables:
+	rm -rf $(DELIVERABLES)
+	mkdir -p $(DELIVERABLES)/databases $(DELIVERABLES)/activity $(DELIVERABLES)/ir $(DELIVERABLES)/mbist
+	cp build/kvd_tile/eco/6_final.odb $(DELIVERABLES)/databases/kvd_tile.odb
+	cp build/kvd_top/eco/6_final.odb $(DELIVERABLES)/databases/kvd_top.odb
+	for level in kvd_tile kvd_top; do \
+	  cp build/signoff/$$level/activity/activity.tcl $(DELIVERABLES)/activity/$${level}_virus.tcl; \
+	  for rail in VDD VSS; do \
+	    cp build/signoff/$$level/ir/$$rail.voltage.csv $(DELIVERABLES)/ir/$${level}_$$rail.voltage.csv; \
+	  done; \
+	done
+	$(PYTHON) scripts/ir_excerpt.py --signoff $(VIEW_TILE_SO) $(VIEW_TOP_SO) > $(DELIVERABLES)/ir/worst_points.txt
+	$(PYTHON) scripts/ir_per_tile.py --top-signoff $(VIEW_TOP_SO) --tile-signoff $(VIEW_TILE_SO) \
+	  > $(DELIVERABLES)/ir/tile_placements.txt
+	cp $(VIEW_TOP_SO)/gatesim/final/run.test=mbist_*.log $(DELIVERABLES)/mbist/
+	for log in $(DELIVERABLES)/mbist/*.log; do \
+	  grep -q "BENCH PASS" $$log || { echo "no BENCH PASS in $$log"; exit 1; }; \
+	done
+	ls -R $(DELIVERABLES)
