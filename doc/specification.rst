@@ -516,7 +516,11 @@ number of a row, in Gray code, takes eight mantissa bits of its weights, which
 keeps the 512 rows of a tile distinct. Each element code has an exponent
 field that keeps the code and its complement finite and nonzero. Among such
 codes, the ones in ``model/gen_vectors.py`` gave the most net transitions in
-the tile's final netlist, 42% more than the sustained workload.
+the tile's final netlist, 42% more than the sustained workload. Free codes
+for even and odd tokens in place of complement pairs, screened from the
+reference model, gave a tile 0.7% and 2.6% less power in the two best
+candidates, because the latent bus then toggles fewer bits, so the
+complement pairs stay.
 
 Power is counted over the compute phase of each run. It starts at the
 transfer of the last beat of the weight set or of the first batch's last

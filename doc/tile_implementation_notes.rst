@@ -15,6 +15,13 @@ routed database repairs what timing is left, and the views for the top are
 written from its result. Each stage saves its database, and ``make``
 restarts from the first stage whose inputs changed.
 
+The following picture shows the routed tile (``make tile-picture``), with
+the kept M6 bands free for the top.
+
+.. image:: ../runs/kvd_tile_layout.png
+   :width: 320
+   :alt: Routed kvd_tile, 101.7 x 103.7 um
+
 The following table lists the make targets and their outputs, which lie
 under ``build/kvd_tile/`` unless a full path is given.
 
@@ -362,7 +369,15 @@ difference between the flow's estimates and sign-off's extraction.
 The tree has 43 nets: one from the root to the 41 clock gates, one to the
 ungated registers, and one behind each gate. The tree builder padded the
 gated nets with 332 dummy loads (``BUFx24``) in the first run, and now runs
-with ``-dont_use_dummy_load``. The leaf buffers follow their sinks, so they
+with ``-dont_use_dummy_load``. Left to choose its buffers, it also built the
+whole tree of ``BUFx24`` (494 of them), which drew 4.7 mW of the tile's
+21.6 mW workload power. The tree is now built of ``BUFx8`` and ``BUFx12f``
+with a ``BUFx16f`` at each root, in leaf clusters of up to 30 sinks within
+50 um (``flow/tile/cts.mk``). At the clock tree stage that halved the clock
+network's power (2.29 mW against 4.83 mW), shortened the mean insertion
+delay at SS from 272.9 to 254.2 ps and the spread of the registers from 41.0
+to 25.8 ps, and left setup and hold slack as they were (record
+``runs/power_ratio_1.rst``). The leaf buffers follow their sinks, so they
 are spread over the core with the flip-flops. The densest 12.8 um square
 holds 46 of the tree's buffers: the eight gated trees of column 1's
 accumulator rows, whose flops share one span, branch at the same points.
