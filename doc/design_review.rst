@@ -126,7 +126,7 @@ has been done.
        M7 crossings, the same in R0 and MY (section 8).
      - Tile sign-off ``ir`` with those sources, and the drop at every tile
        placement.
-     - passed (tile sign-off ``ir``, 0.141% on VDD and 0.181% on VSS at
+     - passed (tile sign-off ``ir``, 0.181% on VDD and 0.141% on VSS at
        28.41 mW against 0.8%, run ``tile-so4``; at every placement the top's
        drop at the tile's pins plus the tile's own is at most 1.49% at 1.25 x
        virus power, run ``top-own2``)

@@ -33,6 +33,20 @@ script needs, a row that cannot be read, and a tool that stops with an error
 or passes its time limit. Shared code (reading reports, Liberty and
 netlists) is in ``scripts/target_check.py``.
 
+Three more scripts serve the hand-off rather than a target.
+``check_views.py`` (``make check-views``) reads the views of ``make views``
+in OpenSTA and OpenROAD, checks that the top's netlist takes its SPEF with
+no unannotated driver, and compares seven port paths of the top's SS Liberty
+with the netlist and parasitics, within 1 ps. On the ``top-so6`` data it
+failed at first on the sign-off SPEF, whose divider the Verilog reader does
+not share (64,091 instances unannotated), and now fails on three output
+ports, whose minimum clock-to-output is 21 to 28 ps longer in the Liberty.
+``ir_excerpt.py`` gives the worst drop points of each level and rail for
+``make deliverables``. ``power_split.py`` (``make power-split``) sums the
+power check's instance power by group for the workload, the virus,
+constant operands, no data activity and every data net switching; it is a
+measurement, and its figures are in ``runs/power_ratio_1.rst``.
+
 2 Flat timing
 =============
 

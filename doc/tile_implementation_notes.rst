@@ -168,7 +168,7 @@ M6 at 0.288 um, dropped 0.77% (VDD) and 0.85% (VSS) at 73 mW, a default
 activity estimate. Halving the M5 pitches gave 0.43% and 0.46%, and the
 widths above 0.26% and 0.27% (run ``tile-r1``). Sign-off later measured
 the first power virus at 18.5 mW at TT and a drop of 0.13% on this grid, and
-the twelve-batch virus at 28.41 mW and 0.141% (VDD) and 0.181% (VSS) (run
+the twelve-batch virus at 28.41 mW and 0.181% (VDD) and 0.141% (VSS) (run
 ``tile-so4``, section 13). Scaled with power, the first grid would have
 dropped about 0.3% at 28.41 mW and also held the limit of 0.8%. The denser grid is kept, at the cost of longer detailed
 routing (section 10).
@@ -369,15 +369,16 @@ difference between the flow's estimates and sign-off's extraction.
 The tree has 43 nets: one from the root to the 41 clock gates, one to the
 ungated registers, and one behind each gate. The tree builder padded the
 gated nets with 332 dummy loads (``BUFx24``) in the first run, and now runs
-with ``-dont_use_dummy_load``. Left to choose its buffers, it also built the
-whole tree of ``BUFx24`` (494 of them), which drew 4.7 mW of the tile's
-21.6 mW workload power. The tree is now built of ``BUFx8`` and ``BUFx12f``
-with a ``BUFx16f`` at each root, in leaf clusters of up to 30 sinks within
-50 um (``flow/tile/cts.mk``). At the clock tree stage that halved the clock
-network's power (2.29 mW against 4.83 mW), shortened the mean insertion
-delay at SS from 272.9 to 254.2 ps and the spread of the registers from 41.0
-to 25.8 ps, and left setup and hold slack as they were (record
-``runs/power_ratio_1.rst``). The leaf buffers follow their sinks, so they
+with ``-dont_use_dummy_load``. Left to choose its buffers, it also builds
+the whole tree of ``BUFx24`` (494 of them), which drew 4.7 mW of the tile's
+21.6 mW workload power. A tree of ``BUFx8`` and ``BUFx12f`` with a
+``BUFx16f`` at each root, in leaf clusters of up to 30 sinks within 50 um,
+halved the clock network's power at the clock tree stage and, routed, raised
+the power virus ratio of the tile from 1.314 to 1.354 with every tile check
+passing. The top built with the same settings missed two electrical items
+of its sign-off, so the flow keeps the stock tree until the top closes with
+the new one (records ``runs/power_ratio_1.rst`` and
+``runs/make_signoff_1.rst``). The leaf buffers follow their sinks, so they
 are spread over the core with the flip-flops. The densest 12.8 um square
 holds 46 of the tree's buffers: the eight gated trees of column 1's
 accumulator rows, whose flops share one span, branch at the same points.
@@ -522,7 +523,7 @@ Checks                                         Result
 lock, design, bench, coverage, gatesim         pass (gatesim: all 12 bench runs, MBIST included,
                                                on both netlists from four starts)
 size, equiv, rtl, structure, crossings         pass (equivalence with ``scan_en`` = 0)
-placement, grid, routing, power, ir            pass, drop 0.141% VDD, 0.181% VSS at 28.41 mW
+placement, grid, routing, power, ir            pass, drop 0.181% VDD, 0.141% VSS at 28.41 mW
 drc, lvs                                       pass (no marker beyond stock blocks')
 corners, parasitics, slack, clocks             pass, setup +113.2 ps, hold +9.0 ps
 electrical, sdc, constrained, exceptions       pass

@@ -39,3 +39,9 @@ tile-so5,kvd_tile,signoff,113.2,0.0,9.0,0,0,6376,47679,1b1c094,"rebuilt on a new
 top_eco_4,kvd_top,eco,25.7,0.0,15.0,0,0,,,1b1c094,"rebuilt on a new machine from the committed files (make top-eco, 1 h 40 min for the top): global route +93.5 ps and +8.6 ps FF and the ECO stage repeat top_route_3 and top_eco_3 figure for figure; 8 of 868 SRAM input pins behind 9 hold buffers"
 top-so6,kvd_top,signoff,36.3,0.0,5.8,0,0,3601,22493,1b1c094,"signoff on the rebuilt top: SIGNOFF PASS, 30 pass, record 18 of 18 against top-so5; drop 1.27% at 337.4 mW; 23 min on 10 jobs"
 top-own2,kvd_top,own checks,33.4,0.0,8.2,,,,,1b1c094,"own scripts on top-so6 and tile-so5: flat setup +33.4 ps SS, hold +18.4 SS and +8.2 FF in func, mbist and shift; flat skew 49.0 ps SS, 45.5 ps FF; drop at every tile placement at most 1.49% VDD and 1.23% VSS at 1.25 x virus; SLVT 0.00%; broadcast 4 flip-flops; power ratio 1.313 (fail); top scan shift 17 chains pass, cut chain fails"
+tile_cts_b,kvd_tile,cts,133.0,0.0,14.8,,,,,8cbedc3,"clock tree of BUFx8 and BUFx12f, BUFx16f roots, clusters of 30 within 50 um, from the tile-so5 placement: clock network 2.29 mW against 4.83 mW (stock BUFx24), ratio 1.352 against 1.312 at the clock tree stage; 4,985 hold buffers; record power_ratio_1"
+top_cts_b,kvd_top,cts,133.7,0.0,9.0,,,,,8cbedc3,"the same clock tree settings at the top from the top_eco_4 placement: clock network 5.39 mW against 8.03 mW at the workload; tiles 14.4 ps below and 25.0 ps above the top's mean; record power_ratio_1"
+virus-s1,kvd_tile,power,,,,,,,,d13f007,"two virus candidates with free codes for even and odd tokens, screened from the reference model, on the tile-so5 database: 28.208 and 27.660 mW against 28.406 mW; not adopted; record power_ratio_1"
+tile-so6,kvd_tile,signoff,114.3,0.0,8.5,0,0,6244,47370,16ba03d,"tile with the BUFx8 and BUFx12f clock tree, from the make signoff build: every check passes but record (power 25.849 mW against 28.406, cell area); workload 19.096 mW, tile ratio 1.354; drop 0.147% VDD, 0.116% VSS; clock slew 51.7 ps"
+tile-so7,kvd_tile,signoff,114.3,0.0,8.5,0,0,6244,47370,16ba03d,"make signoff as one command from a clean checkout (SIGNOFF_RECORD=--record): SIGNOFF PASS, 27 checks; record make_signoff_1"
+top-so7,kvd_top,signoff,71.1,0.0,3.8,0,0,3518,22475,16ba03d,"make signoff as one command: SIGNOFF FAIL, electrical only (input64/A slew 320.6 ps against 320, scan_out[16] with no port buffer); power 314.5 mW, drop 1.26% VDD and 1.18% VSS; clock trees taken back out of the flow; record make_signoff_1"

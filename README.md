@@ -8,28 +8,21 @@ one batch every 256 cycles at 0.9 GHz. It is built in ASAP7 as a top level
 hardened tile (`kvd_tile`, three output columns, 101.7 x 103.7 um) placed
 eight times.
 
-<img src="runs/kvd_tile_layout.png" width="320" alt="Routed kvd_tile, 101.7 x 103.7 um">
+<img src="runs/kvd_top_layout.png" width="300" alt="Routed kvd_top, 300 x 450 um">
 
-*The routed tile (M1 to M6, the kept M6 bands free for the top).*
+*The routed top: eight tiles, the SRAM spine between them.*
 
-<img src="runs/kvd_top_layout.png" width="320" alt="Routed kvd_top, 300 x 450 um">
-
-*The routed top after its ECO stage (run `top_eco_3`): eight tiles, the SRAM spine between them.*
-
-Both levels say SIGNOFF PASS in their full sign-off runs: the tile in
-`signoff run signoff/kvd_tile.toml` (run `tile-so4`, 26 checks) and the top
-in `signoff run signoff/kvd_top.toml` (run `top-so5`, 29 checks, on the
-routed and ECO-repaired database of run `top_eco_3`). Both were rebuilt on a
-new machine from an empty build folder and the committed files, and the
-runs `tile-so5` (27 checks) and `top-so6` (30 checks) say SIGNOFF PASS with
-their record checks equal to the figures of `tile-so4` and `top-so5`
-(runs/rebuild_1.rst). The project's own checks ran on that data and all
-pass but one. `make signoff` was not run as one command: in the rebuild,
-`make top-eco` built both levels and the target's steps then ran one by
-one. The design is **not signed off** as a whole, because one of the project's own checks fails: the
-power virus reaches 1.313 times the sustained workload's standard-cell
-power, against at least 1.4. That miss stands in `signoff/pending` with its
-figure and cause. The following table gives each target against its latest
+The design signed off at both levels is the one of commit 1b1c094 (flow
+files unchanged since): `signoff run signoff/kvd_tile.toml` says SIGNOFF
+PASS in run `tile-so5` (27 checks) and `signoff run signoff/kvd_top.toml`
+in run `top-so6` (30 checks). The outline goals of RTL freeze, added to the
+limits since, pass in a placement run on the same databases (`signoff run
+--only placement,goals`: tile 10,548 um2 against at most 10,548, top
+135,000 um2 against at most 135,000). The design is **not signed
+off** as a whole, because one of the project's own checks fails: the power
+virus reaches 1.313 times the sustained workload's standard-cell power,
+against at least 1.4. That miss stands in `signoff/pending` with its figure
+and cause. The following table gives each target against its latest
 measured figure and the run that made it.
 
 | Target | Requirement | Measured | Run |
@@ -41,15 +34,16 @@ measured figure and the run that made it.
 | Throughput | one batch every 256 cycles | 256 cycles between `m_out_tlast` beats (sign-off goal, pass) | `top-so5` |
 | Broadcast latency | at most 5 cycles from the SRAM read | 5: four spine flip-flops on every path from the SRAM outputs to the 183 input bits of each of the 8 tiles, then the tile's input register (34 items pass) | `scripts/broadcast_latency.py` on `top-so6` (run `top-own2`) |
 | Tile utilization and outline | 58% at floorplan, near square | 58.0%, 101.736 x 103.680 um | `tile-p6` |
+| Outline goals | tile at most 10,548 um2, top at most 135,000 um2 | 10,548 um2 and 135,000 um2 (pass) | `signoff run --only placement,goals` on `tile-so5`, `top-so6` databases |
 | Top outline | multiples of 50 um | 300 x 450 um | `top_place_5`, `scripts/check_top_floorplan.py` |
 | Channels between tiles | at most 12 um | 8.256 um | `top_place_5` |
 | SLVT share | at most 32% of cells | 0.00%: 2 of 403,925 cells (tile 0 of 47,679, top 2 of 22,493) (pass) | `scripts/slvt_share.py` on `tile-so5`, `top-so6` |
 | Skew across the hierarchy | at most 100 ps | 49.0 ps at SS and 45.5 ps at FF over 49,766 registers, tile registers included, flat across both levels from sign-off parasitics (pass) | `scripts/clock_skew.py` on `top-so6` (run `top-own2`) |
-| Static IR drop | 3% per rail at 1.25 x virus power | at every tile placement, top and tile drop added at 1.25 x virus: at most 1.49% on VDD (u_tile_4) and 1.23% on VSS (u_tile_0) (pass); top alone 1.27% VDD and 1.17% VSS at 1.0 x virus (337.4 mW, tiles at 28.41 mW) against its 1.6% share; tile alone 0.141% VDD and 0.181% VSS against 0.8% | `scripts/ir_per_tile.py` (run `top-own2`), `top-so6`, `tile-so5` |
+| Static IR drop | 3% per rail at 1.25 x virus power | at every tile placement, top and tile drop added at 1.25 x virus: at most 1.49% on VDD (u_tile_4) and 1.23% on VSS (u_tile_0) (pass); top alone 1.27% VDD and 1.17% VSS at 1.0 x virus (337.4 mW, tiles at 28.41 mW) against its 1.6% share; tile alone 0.181% VDD and 0.141% VSS against 0.8% | `scripts/ir_per_tile.py` (run `top-own2`), `top-so6`, `tile-so5` |
 | DRC, LVS, routing | no marker, no open or short | tile: pass; top: pass | `tile-so4`, `top-so5` |
 | Clock slew | at most 60 ps at TT | tile 55.5 ps; top 31.4 ps (pass) | `tile-so4`, `top-so5` |
 | Signal slew | within the kit's limits | top 312.1 ps at worst (u_wgt_path_5/_215_/Y, pass); one INVx1 at 328.4 ps moved to LVT by the ECO stage's swap step | `top-so5`, `top_eco_3` |
-| Virus against workload power | at least 1.4 | 1.313: virus 251.4 mW against workload 191.5 mW of standard-cell power over the compute phase, top and 8 tiles (tile 1.314, top 1.304) (fail: 3,520 of the tile's 5,440 flip-flops are clocked in every cycle of both runs) | `scripts/power_ratio.py` on `tile-so5`, `top-so6` (run `top-own2`) |
+| Virus against workload power | at least 1.4 | 1.313: virus 251.4 mW against workload 191.5 mW of standard-cell power over the compute phase, top and 8 tiles (tile 1.314, top 1.304) (fail: with no data activity the tile draws 40.5% and the top 68.7% of its workload power, mostly clock buffers and flip-flop clock pins; ceiling 2.682 with every data net switching, `make power-split`; a routed tile with smaller clock buffers reached 1.354, run `tile-so6`) | `scripts/power_ratio.py` on `tile-so5`, `top-so6` (run `top-own2`) |
 | MBIST | passes on the final netlist | passes: bench runs `mbist_pass`, `mbist_fault` and `mbist_layer` on the top's final netlist from four starts (gatesim 24 of 24) | `top-so5` |
 | Scan | every chain shifts on the final netlist | tile: 2 chains (2,734 and 2,733 flops); top: 17 chains, 49,915 scan flops, each pattern out after as many cycles as the chain has flops (longest 3,111), on the final netlists (pass; with one scan input tied low it fails on that chain, as it must) | `scripts/scan_shift_sim.py`, `scripts/top_scan_shift_sim.py` on `tile-so5`, `top_eco_4` |
 | Cells | tile 27,000, top 16,000, total 232,000 (estimates) | tile 47,679 routed; top 22,493 placed after the ECO stage (3,600.6 um2); engine 403,925 | `tile-so4`, `top-so5` |
@@ -59,6 +53,53 @@ measured figure and the run that made it.
 (*Agrigento-KVD engine specification*, section 1.1), so the engine returns 24
 outputs per token. Every open sign-off item is listed with its figure in
 `signoff/pending`.
+
+## Closed and open
+
+The power ratio was measured at its cause (`make power-split`, record
+`runs/power_ratio_1.rst`). With no data activity the tile still draws 8.76
+of its 21.62 mW workload power (clock buffers 3.15 mW, clock wires and pins
+1.64 mW, flip-flops 3.94 mW), and the top 12.75 of 18.56 mW. With every data
+net switching in every cycle the engine would reach 2.682 times the
+workload, so the limit lies inside what the netlists allow. Two attempts
+followed:
+
+- Stimulus: free codes for even and odd tokens, screened from the reference
+  model, gave the tile 28.21 and 27.66 mW against the present virus's 28.41
+  mW, so the complement pairs stay.
+- Design: the tree builder had built every clock tree of `BUFx24` (4.67 mW
+  of the tile's workload). Trees of `BUFx8` and `BUFx12f` raised the routed
+  tile's ratio from 1.314 to 1.354 with every tile check passing (run
+  `tile-so6`), but the top built with them failed two electrical items
+  (run `top-so7`: one port input slew 0.6 ps over its 320 ps limit, and
+  `scan_out[16]` without a port buffer). The trees were taken back out of
+  the flow until the top closes with them.
+
+`make signoff` ran as one command from a clean checkout of commit 16ba03d,
+the design with the new trees (record `runs/make_signoff_1.rst`): the tile
+said SIGNOFF PASS (`tile-so7`, 27 checks) and the top SIGNOFF FAIL on
+`electrical` alone (`top-so7`). Its own checks and the top scan simulations
+were still running when the record was written, so its wall time and their
+results are not known. A one-command run of the signed-off design of commit
+1b1c094 has not been made.
+
+Open besides: the power ratio, the two electrical items of the top with the
+new trees, the Liberty views' minimum clock-to-output at three output ports
+(21 to 28 ps long, `signoff/pending`), the tile mutants 14 and 98 that the
+bench cannot reach, and the repeated repair round of the two ECO scripts.
+
+## Hand-off views and deliverables
+
+| Command | Where | What |
+|---|---|---|
+| `make views` | `build/views/kvd_tile/`, `build/views/kvd_top/` | GDS, LEF (top: M1 to M7 blocked, the M8 and M9 mesh as its supply pins), Liberty at SS, TT and FF written one corner a session, netlist, SPEF at each corner, SDC of each mode, all from the sign-off runs' databases |
+| `make check-views` | console | the views read in OpenSTA and OpenROAD, and seven port paths of the top's Liberty against its netlist with parasitics: 13 items pass on the `top-so6` data, 3 fail (minimum clock-to-output 21 to 28 ps long) |
+| `make deliverables` | `build/deliverables/` | both signed-off databases, the virus activity of both levels, the IR voltage files with the worst points and the drop at every tile placement, and the MBIST runs `mbist_pass`, `mbist_fault` and `mbist_layer` of the gate-level simulation on the top's final netlist (each must print BENCH PASS) |
+
+On the `top-so6` and `tile-so5` data the deliverables hold twelve MBIST logs
+that pass, and the drop at every tile placement is at most 1.49% on VDD and
+1.23% on VSS at 1.25 x virus. The chip team's notes are
+`doc/integration_notes.rst`.
 
 ## RTL freeze
 
@@ -80,6 +121,7 @@ branches, bar 90%) is measured in CI by `.ci/run`.
 | doc/tile_implementation_notes.rst | tile flow, floorplan, grid and partition budgets |
 | doc/top_implementation_notes.rst | top flow, floorplan, grid, bumps and budgets |
 | doc/signoff_scripts.rst | the project's own sign-off scripts |
+| doc/integration_notes.rst | bumps, pins, clocks, resets, budgets, scan, MBIST and IR for the chip team |
 | runs/ | table of runs (runs/runs.csv) and a record of each run that decided something |
 
 ## Tools
@@ -97,7 +139,9 @@ Python 3 with numpy and pytest.
 | `.ci/run` | the test command: model tests, bench, mutants and coverage, own simulations, tile flow through global placement, floorplan checks, early sign-off of both levels |
 | `make tile-place`, `make top-place` | a level through placement |
 | `make tile-eco`, `make top-eco` | a level to its routed and repaired database and GDS |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks, four groups side by side (logs and exit codes in `build/signoff_logs/`, a pass or FAIL line for each step at the end) |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks, four groups side by side (logs and exit codes in `build/signoff_logs/`, a pass or FAIL line for each step at the end); `SIGNOFF_RECORD=--record` records the figures after a change that moves them |
+| `make power-split` | power by group of both levels with constant operands, the floor and the ceiling |
+| `make views`, `make check-views`, `make deliverables` | the hand-off views, their check and the deliverables |
 | `python3 model/gen_vectors.py` | regenerates the testbench data from the reference model |
 
 Make `build/` a link to a folder outside the checkout before a long run.
