@@ -63,9 +63,27 @@ Step                       Ended       Result
                                        (run ``top-so7``)
 =========================  ==========  =====================================================
 
-``own-signoff``, the two top scan simulations and the two checks of the own
-scripts on bad inputs were still running, so this record does not give them
-and the run's wall time is not known. The tile's figures equal those of
+The remaining steps ended at about 21:00 UTC, as follows.
+
+=============================  =====================================================
+Step                           Result
+=============================  =====================================================
+``top-scan-sim``               pass, 49,915 scan flops in 17 chains, longest 3,111
+``test-top-scan-sim``          pass (the cut chain fails, as it must)
+``own-signoff``                exit 2, ``power_ratio.py`` alone failing: flat timing
+                               18 pass (setup +70.6 ps SS, hold +7.6 ps SS and +10.4 ps
+                               FF in func), skew 43.7 ps SS and 47.3 ps FF over 49,766
+                               registers, drop at every placement at most 1.34% VDD
+                               (``u_tile_4``) and 1.10% VSS at 1.25 x virus, SLVT
+                               0.00%, broadcast 34 pass; engine ratio 1.354 (virus
+                               228.577 mW, workload 168.795 mW; tile 1.354, top 1.359)
+``test-own-signoff``           pass
+``test-own-signoff-layout``    still running when this record was written
+=============================  =====================================================
+
+The run took about 4 h 15 min from the clean clone to the own checks.
+
+The tile's figures equal those of
 run ``tile-so6``, the same database signed off beside the top's flow:
 setup +114.3 ps at SS, hold +8.5 ps at FF, virus power 25.849 mW, drop
 0.147% on VDD and 0.116% on VSS, clock slew 51.7 ps, skew 27.0 ps, 47,370

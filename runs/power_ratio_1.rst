@@ -208,7 +208,8 @@ The tile's ratio rose from 1.314 to 1.354, as the clock tree stage had
 predicted (1.352). The top, built with the same trees, failed two items of
 the ``electrical`` check (one input slew 0.6 ps over its limit and one scan
 output without a port buffer), so it is not signed off with them, the
-engine's ratio on that routed design was not measured, and the trees were
+engine's ratio on that routed design, 1.354 (virus 228.577 mW, workload
+168.795 mW, top 1.359), is not a signed-off figure, and the trees were
 taken back out of the flow until the top closes with them. The miss of
 the ratio therefore stands at 1.313 in ``signoff/pending``, with 1.354
 measured on the routed tile as the best figure of a design change.

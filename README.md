@@ -43,7 +43,7 @@ measured figure and the run that made it.
 | DRC, LVS, routing | no marker, no open or short | tile: pass; top: pass | `tile-so4`, `top-so5` |
 | Clock slew | at most 60 ps at TT | tile 55.5 ps; top 31.4 ps (pass) | `tile-so4`, `top-so5` |
 | Signal slew | within the kit's limits | top 312.1 ps at worst (u_wgt_path_5/_215_/Y, pass); one INVx1 at 328.4 ps moved to LVT by the ECO stage's swap step | `top-so5`, `top_eco_3` |
-| Virus against workload power | at least 1.4 | 1.313: virus 251.4 mW against workload 191.5 mW of standard-cell power over the compute phase, top and 8 tiles (tile 1.314, top 1.304) (fail: with no data activity the tile draws 40.5% and the top 68.7% of its workload power, mostly clock buffers and flip-flop clock pins; ceiling 2.682 with every data net switching, `make power-split`; a routed tile with smaller clock buffers reached 1.354, run `tile-so6`) | `scripts/power_ratio.py` on `tile-so5`, `top-so6` (run `top-own2`) |
+| Virus against workload power | at least 1.4 | 1.313: virus 251.4 mW against workload 191.5 mW of standard-cell power over the compute phase, top and 8 tiles (tile 1.314, top 1.304) (fail: with no data activity the tile draws 40.5% and the top 68.7% of its workload power, mostly clock buffers and flip-flop clock pins; ceiling 2.682 with every data net switching, `make power-split`; with smaller clock buffers the routed engine reached 1.354, runs `tile-so7`, `top-so7`, whose top is not signed off) | `scripts/power_ratio.py` on `tile-so5`, `top-so6` (run `top-own2`) |
 | MBIST | passes on the final netlist | passes: bench runs `mbist_pass`, `mbist_fault` and `mbist_layer` on the top's final netlist from four starts (gatesim 24 of 24) | `top-so5` |
 | Scan | every chain shifts on the final netlist | tile: 2 chains (2,734 and 2,733 flops); top: 17 chains, 49,915 scan flops, each pattern out after as many cycles as the chain has flops (longest 3,111), on the final netlists (pass; with one scan input tied low it fails on that chain, as it must) | `scripts/scan_shift_sim.py`, `scripts/top_scan_shift_sim.py` on `tile-so5`, `top_eco_4` |
 | Cells | tile 27,000, top 16,000, total 232,000 (estimates) | tile 47,679 routed; top 22,493 placed after the ECO stage (3,600.6 um2); engine 403,925 | `tile-so4`, `top-so5` |
@@ -78,9 +78,9 @@ followed:
 `make signoff` ran as one command from a clean checkout of commit 16ba03d,
 the design with the new trees (record `runs/make_signoff_1.rst`): the tile
 said SIGNOFF PASS (`tile-so7`, 27 checks) and the top SIGNOFF FAIL on
-`electrical` alone (`top-so7`). Its own checks and the top scan simulations
-were still running when the record was written, so its wall time and their
-results are not known. A one-command run of the signed-off design of commit
+`electrical` alone (`top-so7`), and the own checks all passed but the
+power ratio, which reached 1.354 for the engine. The run took about 4 h 15
+min. A one-command run of the signed-off design of commit
 1b1c094 has not been made.
 
 Open besides: the power ratio, the two electrical items of the top with the
