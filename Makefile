@@ -47,7 +47,9 @@ TILE_ROUTE    := flow/tile/route.mk
 TILE_SETTINGS := $(TILE_CONFIG) flow/tile/files.mk flow/common/asap7.mk flow/common/dont_use.mk
 TILE_SDC      := constraints/kvd_tile_flow.sdc constraints/kvd_tile_func.sdc \
                  constraints/kvd_tile_shift.sdc constraints/kvd_tile_common.sdc
-TILE_CORES    ?= 6
+# Results repeat only at a fixed thread count, so it is pinned here. The tile
+# builds alone in make signoff, so it takes most of the machine's 15 cores.
+TILE_CORES    ?= 12
 
 # Synthesis has its own list, later stages the kit's
 TILE_SYNTH_DONT_USE ?= $(DONT_USE_SYNTHESIS)

@@ -13,8 +13,12 @@ export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Dummy loads would only add clock power, as in the tile
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+# Dummy loads would only add clock power, and the buffers and clusters are
+# those of the tile, where a tree of BUFx24 drew twice the clock power
+CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+                  -buf_list "$(CTS_BUFFERS)" -root_buf BUFx16f_ASAP7_75t_L \
+                  -sink_clustering_size 30 -sink_clustering_max_diameter 50
 
 # ----------------------------------------------------------------------------
 # Repair

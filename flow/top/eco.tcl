@@ -126,13 +126,6 @@ proc eco_violations {label} {
 
 set output $::env(ECO_DIR)/6_1_fill.odb
 
-if {![eco_violations before] && $balance_count == 0} {
-  utl::info FLW 981 "ECO: nothing to repair"
-  orfs_write_db $output
-  write_sdc $::env(ECO_DIR)/6_1_fill.sdc
-  exit
-}
-
 # ----------------------------------------------------------------------------
 # Repair rounds
 # ----------------------------------------------------------------------------
@@ -149,7 +142,7 @@ if {![eco_violations before] && $balance_count == 0} {
 set_thread_count $::env(NUM_CORES)
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 
-# Slew at the first load of a stream input. The stream pins lie on the die
+# Slew at the loads of a stream input. The stream pins lie on the die
 # edge, a tile away from the spine, and their port buffers sit at the spine
 # edge (port_buffers.tcl). Hold repair puts its buffers on the port net
 # itself, and where one lands deeper in the spine the wire from the pin
@@ -157,46 +150,48 @@ set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 # that a port drives (run top_route_1: 12 such nets before the ECO, 16
 # after its first round, all s_wgt_tdata bits). Each such net gets a BUFx4
 # at the spine edge at its pin's height, ahead of its loads, as the other
-# stream ports have their own buffer there.
-proc port_repeaters {round} {
+# stream ports have their own buffer there. A net is taken from
+# KVD_PORT_SLEW_MARGIN (10 ps) below the limit, not at it: the loads that
+# the round adds are timed on their global-route estimate, and on run
+# make_signoff_1 one stream input ended 0.56 ps over the limit on the last
+# extraction, which no round had taken.
+proc port_repeaters {round {margin ""} {apply 1}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set floorplan_file [open $::env(KVD_TOP_FLOORPLAN)]
   set spine [dict get [json::json2dict [read $floorplan_file]] spine]
   close $floorplan_file
   set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+  if {$margin eq ""} {
+    set margin [expr {[info exists ::env(KVD_PORT_SLEW_MARGIN)] ? $::env(KVD_PORT_SLEW_MARGIN) : 10.0}]
+  }
+  # The kit's Liberty limits every cell input to 320 ps (max_transition)
+  set limit 320.0
 
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
   set nets [dict create]
-  foreach line [split $text "\n"] {
-    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![regexp {^(s_lat_|s_wgt_|m_out_)} [$bterm getName]]} {
       continue
     }
-    set bterm [$block findBTerm $name]
-    if {$bterm ne "NULL"} {
-      set net [$bterm getNet]
-    } else {
-      set slash [string last / $name]
-      set inst  [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-      if {$slash < 0 || $inst eq "NULL"} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin eq "NULL" || $pin eq ""} {
         continue
       }
-      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-      if {$iterm eq "NULL"} {
-        continue
+      set slew [get_property $pin slew_max]
+      if {$slew > $limit - $margin} {
+        puts [format "eco port %-22s %-28s slew %6.1f ps, limit %6.1f ps" \
+          [$bterm getName] [$iterm getName] $slew $limit]
+        dict set nets [$net getName] $bterm
       }
-      set net [$iterm getNet]
     }
-    if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
-      continue
-    }
-    set bterm [lindex [$net getBTerms] 0]
-    if {[$bterm getIoType] ne "INPUT"} {
-      continue
-    }
-    dict set nets [$net getName] $bterm
+  }
+  if {!$apply} {
+    return [dict size $nets]
   }
   set count 0
   dict for {name bterm} $nets {
@@ -207,15 +202,82 @@ proc port_repeaters {round} {
     } else {
       set x [expr {[lindex $spine 1] - 1.5}]
     }
+    # A repeater shortens the wire from the pin only where a load stands
+    # deeper in the spine or off the pin's height
+    set deeper 0
+    foreach iterm [[$block findNet $name] getITerms] {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      if {abs($load_x / double($dbu) - $x) > 3.0 || abs($load_y / double($dbu) - $y) > 3.0} {
+        set deeper 1
+      }
+    }
+    if {!$deeper} {
+      utl::warn FLW 995 "ECO round $round: $name has its loads at the spine edge already, no repeater"
+      continue
+    }
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [sta::find_net $name] \
       -location [list $x $y] -buffer_name port_repeater_${round}_$count
     incr count
   }
-  utl::info FLW 989 "ECO round $round: $count port nets over the slew limit get a repeater at the spine edge"
+  utl::info FLW 989 "ECO round $round: $count port nets within $margin ps of the slew limit get a repeater at the spine edge"
   return $count
 }
 
-proc eco_round {round balance_count pad_master} {
+# Every output port that switches leaves through a buffer of its own, which
+# sign-off's electrical check asks for. Setup repair removes buffers on the
+# paths that it shortens unless told not to, and on run make_signoff_1
+# sign-off found scan_out[16], the ring chain's output, with no buffer
+# between it and the logic. An output whose driver
+# is not a buffer or delay cell, or whose net also feeds logic, gets a BUFx4
+# of its own here, placed at its pin and legalized with the round's cells.
+# With apply set to 0 the ports are only counted.
+proc port_output_buffers {round {apply 1}} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver ""
+    set loads  0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match TIE* $master]} {
+      continue
+    }
+    if {[regexp {^(BUF|HB)} $master] && $loads == 0 && [llength [$net getBTerms]] == 1} {
+      continue
+    }
+    puts "eco port [$bterm getName] driven by [$driver getName] ($master) with $loads other loads"
+    if {$apply} {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - $dbu)}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name port_output_${round}_$count
+    }
+    incr count
+  }
+  if {$apply} {
+    utl::info FLW 993 "ECO round $round: $count output ports without a buffer of their own get one"
+  }
+  return $count
+}
+
+proc eco_round {round balance_count pad_master {mode full}} {
   set block [ord::get_db_block]
 
   # Only new and resized cells may move, so every placed cell is locked
@@ -240,11 +302,18 @@ proc eco_round {round balance_count pad_master} {
     $foot_input connect $net
   }
 
-  repair_design_helper
-  port_repeaters $round
-  repair_timing_helper -setup
-  repair_timing_helper -hold
-  port_repeaters ${round}h
+  if {$mode eq "full"} {
+    repair_design_helper
+    port_repeaters $round
+    repair_timing_helper -setup
+    repair_timing_helper -hold
+    port_repeaters ${round}h
+  } else {
+    # Ports alone: repair_design would stop on the nets that the last round
+    # routed again (RSZ-0074, see above)
+    port_repeaters $round
+  }
+  port_output_buffers $round
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -327,6 +396,14 @@ proc eco_round {round balance_count pad_master} {
   return [dict size $touched]
 }
 
+if {![eco_violations before] && $balance_count == 0 && [port_output_buffers 0 0] == 0 &&
+    [port_repeaters 0 "" 0] == 0} {
+  utl::info FLW 981 "ECO: nothing to repair"
+  orfs_write_db $output
+  write_sdc $::env(ECO_DIR)/6_1_fill.sdc
+  exit
+}
+
 for {set round 1} {$round <= $rounds} {incr round} {
   set count [expr {$round == 1 ? $balance_count : 0}]
   if {[eco_round $round $count $pad_master] == 0} {
@@ -340,6 +417,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$round == $rounds} {
     utl::warn FLW 987 "ECO: violations left on the extraction after $rounds rounds"
   }
+}
+
+# A stream input still over the limit gets one more round for the ports
+# alone, which repairs nothing else and so needs no reload
+if {[port_repeaters 0 0.0 0] > 0} {
+  set round [expr {$rounds + 1}]
+  utl::info FLW 994 "ECO: stream inputs over the slew limit after the rounds, round $round for the ports"
+  eco_round $round 0 $pad_master ports
+  eco_violations "round$round"
 }
 
 orfs_write_db $output

@@ -7,11 +7,11 @@ TOP_BUILD    ?= $(TOP_ROOT)/build/kvd_top
 TOP_RESULTS   = $(TOP_BUILD)/results/asap7/kvd_top/base
 TOP_REPORTS   = $(TOP_BUILD)/reports/asap7/kvd_top/base
 TOP_ECO       = $(TOP_BUILD)/eco
-TOP_CORES    ?= 4
-# Detailed routing, the final stage and the ECO run on eight threads, at
-# 17.8 GB for the router on run top_route_1. Results repeat only at a fixed
-# count, so it is pinned here rather than taken from the machine.
-TOP_ROUTE_CORES ?= 8
+TOP_CORES    ?= 8
+# Detailed routing, the final stage and the ECO run on twelve threads (the
+# router took 17.8 GB at eight on run top_route_1). Results repeat only at
+# a fixed count, so it is pinned here rather than taken from the machine.
+TOP_ROUTE_CORES ?= 12
 TOP_PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 TOP_OPENROAD  = openroad -no_init -no_splash -exit
 
