@@ -135,7 +135,7 @@ $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds &: $(TILE_RESULTS)/5_rou
 
 # ECO on the routed database, then the final steps again
 $(TILE_ECO)/6_final.odb $(TILE_ECO)/6_final.gds &: $(TILE_RESULTS)/6_final.odb flow/tile/eco.tcl \
-                                                  constraints/kvd_tile_flow.sdc
+                                                  flow/common/eco_round.tcl constraints/kvd_tile_flow.sdc
 	mkdir -p $(TILE_ECO)/logs $(TILE_ECO)/reports
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_INPUT=$(abspath $(TILE_RESULTS))/6_final.odb ECO_DIR=$(abspath $(TILE_ECO)) \

@@ -7,7 +7,8 @@ clone of commit 16ba03d, with ``build/`` an empty link to a folder under
 ``/var/cache``. That commit carries the clock trees of ``BUFx8`` and
 ``BUFx12f`` (record ``runs/power_ratio_1.rst``), so both sign-off runs were
 asked to record their figures in ``runs/signoff.csv``, as the command wants
-after a change that moves them. The tile ran on 12 threads and the top on 8,
+after a change that moves them. The tile ran on 12 threads (its detailed
+routing on 4, which ``flow/tile/pre_route.tcl`` sets) and the top on 8,
 its routing, final stage and ECO on 12. The run started at 16:47:55 UTC.
 
 1 Flow
@@ -24,7 +25,7 @@ tile placement                      16:54:02
 tile clock tree                     16:55:58    4,985 hold buffers, as at the
                                                 clock tree stage experiment
 tile global route                   16:58:51    setup +92.2 ps SS, hold +15.0 ps FF
-tile detailed route                 18:13:32    1 h 14 min on 12 threads, 14.9 GB,
+tile detailed route                 18:13:32    1 h 14 min on 4 threads, 14.9 GB,
                                                 0 violations
 tile ECO and GDS                    18:18:23    setup +114.3 ps SS, hold +9.7 ps FF
                                                 before it: nothing to repair

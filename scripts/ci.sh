@@ -64,6 +64,8 @@ step columns_check_faulted bash -c '! python3 scripts/columns_check.py --fault t
 step tile_flow        make ci-tile
 step own_checks_faulted make test-own-signoff
 signoff_step tile_early run signoff/kvd_tile.toml --early build/kvd_tile/results/3_3_place_gp.odb --out build/ci/early_tile
+step eco_ports          openroad -no_init -no_splash -exit scripts/test_eco_ports.tcl
+step eco_ports_faulted  bash -c '! KVD_ECO_PORTS_SKIP_REPAIR=1 openroad -no_init -no_splash -exit scripts/test_eco_ports.tcl'
 step top_floorplan     make ci-top-floorplan
 step top_early        make ci-top-early
 

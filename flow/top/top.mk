@@ -150,6 +150,7 @@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds &: $(TOP_RESULTS)/5_route.
 # ECO rounds on the routed database. The round script writes 6_1_fill, which
 # is kept as the rounds' result together with the last extraction.
 $(TOP_ECO)/6_1_rounds.odb: $(TOP_RESULTS)/6_final.odb $(TOP_ROOT)/flow/top/eco.tcl $(TOP_ROOT)/flow/top/eco_extract.tcl \
+                           $(TOP_ROOT)/flow/top/eco_ports.tcl $(TOP_ROOT)/flow/common/eco_round.tcl \
                            $(TOP_ROOT)/constraints/kvd_top_flow.sdc
 	mkdir -p $(TOP_ECO)/logs $(TOP_ECO)/reports
 	rm -f $(TOP_ECO)/eco_round_*.spef
