@@ -466,7 +466,19 @@ found nothing to repair::
   eco before slew violations 0, capacitance violations 0
   [INFO FLW-0941] ECO: nothing to repair
 
-The repair branch has therefore not been run on this design.
+The repair branch has therefore not been run in the flow. The steps that
+it shares with the top's ECO rounds (parasitics, violations, snapshot,
+legalization, the nets to route again) stand in
+``flow/common/eco_round.tcl``. On the routed tile of run ``tile-so8`` the
+stage gives setup +114.3 ps SS and +352.1 ps FF, hold +12.9 ps SS and
++9.7 ps FF, and nothing to repair. The repair branch was tried on that
+database with the clock period 140 ps shorter (971 ps, 42 setup endpoints
+failing at SS by up to 25.7 ps): setup repair stopped with RSZ-0074, no
+global-route tree for the 56-pin net ``g_column[2].u_column/u_add/net2582``,
+also with a new global route ahead of the incremental one and with
+buffering and cloning left out (record ``runs/make_signoff_2.rst``). The
+branch is therefore open: a tile that needs an ECO repair today would stop
+there.
 
 12 Views for the top
 ====================

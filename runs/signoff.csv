@@ -2,18 +2,18 @@ name,figure,value
 kvd_tile,bench_batch_interval_cycles,256
 kvd_tile,bench_compute_end_ns,5862.19
 kvd_tile,bench_compute_start_ns,2373.65
-kvd_tile,cell_area_um2,6376.14
+kvd_tile,cell_area_um2,6243.71
 kvd_tile,core_area_um2,10109
 kvd_tile,die_area_um2,10548
 kvd_tile,excepted_endpoints,0
 kvd_tile,exceptions,4
-kvd_tile,hold_slack_ns,0.008971
+kvd_tile,hold_slack_ns,0.008543
 kvd_tile,period_ns,1.111
-kvd_tile,power_mw,28.4058
-kvd_tile,setup_slack_ns,0.113157
+kvd_tile,power_mw,25.8489
+kvd_tile,setup_slack_ns,0.114281
 kvd_tile,synth_cells,46077
 kvd_tile,timed_endpoints,21864
-kvd_tile,wire_length_um,175549
+kvd_tile,wire_length_um,173005
 kvd_top,bench_batch_interval_cycles,256
 kvd_top,bench_compute_end_ns,5862.19
 kvd_top,bench_compute_start_ns,2373.65

@@ -12,8 +12,7 @@ eight times.
 
 *The routed top: eight tiles, the SRAM spine between them.*
 
-The design signed off at both levels is the one of commit 1b1c094 (flow
-files unchanged since): `signoff run signoff/kvd_tile.toml` says SIGNOFF
+The design signed off at both levels is the one of commit 1b1c094: `signoff run signoff/kvd_tile.toml` says SIGNOFF
 PASS in run `tile-so5` (27 checks) and `signoff run signoff/kvd_top.toml`
 in run `top-so6` (30 checks). The outline goals of RTL freeze, added to the
 limits since, pass in a placement run on the same databases (`signoff run
@@ -72,8 +71,23 @@ followed:
   tile's ratio from 1.314 to 1.354 with every tile check passing (run
   `tile-so6`), but the top built with them failed two electrical items
   (run `top-so7`: one port input slew 0.6 ps over its 320 ps limit, and
-  `scan_out[16]` without a port buffer). The trees were taken back out of
-  the flow until the top closes with them.
+  `scan_out[16]` without a port buffer).
+
+The trees are in the flow again since commit 8fa120f, together with two
+port repairs in the top's ECO rounds aimed at those two items
+(`flow/top/eco_ports.tcl`): every output whose driver is not a buffer of
+its own gets one, and stream inputs are taken 10 ps below the slew limit,
+with one more round for the ports alone where one is still over it. So the
+flow of this checkout is **not** the flow of the signed-off databases, and
+its top has not been signed off. The port repairs have run on a small
+hand-placed case in CI (`scripts/test_eco_ports.tcl`), not yet on a routed
+top. The one-command run of the present flow (commit 8fa120f, record
+`runs/make_signoff_2.rst`) ran on a machine on which every stage took about
+twice as long as before: it needs about 9 h there, longer than a working
+session, and had reached the top's global route when this was written. Its
+tile, signed off beside it, says SIGNOFF PASS with 27 checks and every
+figure of run `tile-so7` (run `tile-so8`: setup +114.3 ps SS, hold +8.5 ps
+FF, virus 25.849 mW).
 
 `make signoff` ran as one command from a clean checkout of commit 16ba03d,
 the design with the new trees (record `runs/make_signoff_1.rst`): the tile
@@ -83,10 +97,15 @@ power ratio, which reached 1.354 for the engine. The run took about 4 h 15
 min. A one-command run of the signed-off design of commit
 1b1c094 has not been made.
 
-Open besides: the power ratio, the two electrical items of the top with the
-new trees, the Liberty views' minimum clock-to-output at three output ports
-(21 to 28 ps long, `signoff/pending`), the tile mutants 14 and 98 that the
-bench cannot reach, and the repeated repair round of the two ECO scripts.
+Open besides: the power ratio, the top with the new trees and its port
+repairs (not yet routed or signed off), the Liberty views' minimum
+clock-to-output at three output ports (21 to 28 ps long,
+`signoff/pending`), and the tile mutants 14 and 98 that the bench cannot
+reach. The ECO stages of both levels now share their round steps
+(`flow/common/eco_round.tcl`); given violations on the routed tile (a
+period 140 ps shorter), the tile's stage stops in setup repair with
+RSZ-0074, as a third round did at the top, so its repair path is open (it
+has had nothing to repair in every run of the flow).
 
 ## Hand-off views and deliverables
 
