@@ -10,8 +10,8 @@ rounds (``flow/top/eco_ports.tcl`` since the next commit). The run started
 at 22:00:43 UTC on a new machine of the same kind (15 cores of a 2.0 GHz
 AMD EPYC, 48 GB), on which each stage took about twice as long as on the
 machine of record ``runs/make_signoff_1.rst``. It had not ended when this
-record was written, and it ends with the working session, before the top's
-ECO stage can finish: the run needs about 9 h on this machine, against
+record was written, and it ends with the working session, during the top's
+ECO stage: the run needs about 9 h on this machine, against
 about 4 h 15 min on the earlier one.
 
 1 Flow
@@ -75,6 +75,42 @@ run so far, so the path has not run in the flow; it is listed as open.
 4 Top
 =====
 
-The top's stages that ended before this record was written are in the
-table of section 1. Its ECO rounds with the port repairs, its sign-off and
-the own checks did not run in this session.
+The top's global route gave setup +72.6 ps and hold +15.4 ps at SS, and
++279.8 ps and +14.8 ps at FF in func (``5_1_grt_timing_func.rpt``), as in
+make_signoff_1. Detailed routing and the final stage wrote
+``6_final.odb`` at 02:42:35, and the ECO stage, with the port repairs of
+commit 8fa120f, started at about 02:50. Its log up to the first round's
+detailed route reads:
+
+.. code-block:: text
+
+   eco before slow setup    104.2 ps  hold     -1.7 ps
+   eco before fast setup    277.2 ps  hold     -3.1 ps
+   eco before slew violations 16, capacitance violations 0
+   eco port s_lat_tdata[114]       input64/A                    slew  319.2 ps, limit  320.0 ps
+   eco port s_lat_tdata[115]       hold4771/A                   slew  311.5 ps, limit  320.0 ps
+   eco port s_lat_tdata[124]       hold4806/A                   slew  381.8 ps, limit  320.0 ps
+   eco port s_wgt_tdata[20]        input190/A                   slew  360.6 ps, limit  320.0 ps
+   eco port s_wgt_tdata[27]        input197/A                   slew  356.6 ps, limit  320.0 ps
+   [WARNING FLW-0995] ECO round 1: s_lat_tdata[115] has its loads at the spine edge already, no repeater
+   [WARNING FLW-0995] ECO round 1: s_lat_tdata[124] has its loads at the spine edge already, no repeater
+   [WARNING FLW-0995] ECO round 1: s_wgt_tdata[20] has its loads at the spine edge already, no repeater
+   [WARNING FLW-0995] ECO round 1: s_wgt_tdata[27] has its loads at the spine edge already, no repeater
+   [INFO FLW-0989] ECO round 1: 1 port nets within 10.0 ps of the slew limit get a repeater at the spine edge
+   [INFO RSZ-0032] Inserted 821 hold buffers.
+   eco port scan_out[16] driven by u_ring_node/chain\[92\]$_SDFFE_PN0P_/QN (SDFHx1_ASAP7_75t_L) with 1 other loads
+   [INFO FLW-0993] ECO round 1: 1 output ports without a buffer of their own get one
+   [INFO FLW-0982] ECO round 1: 1600 nets to route again
+
+Two findings follow. First, ``scan_out[16]`` had no buffer of its own
+before the ECO stage already: the ring chain's last scan flop drives the
+port and one other load. The round gave it one. Second, the rule that left
+alone a stream input whose loads already stand at the spine edge was
+wrong: three such nets were 36.6 to 61.8 ps over the limit, and the rounds
+of make_signoff_1, from the same database, gave every stream input over the
+limit a repeater and ended with ``input64/A`` alone over it, so the
+repeater's new route from the pin is what cures them. The rule was
+changed after this run (every stream input within the margin gets its
+repeater), and the small-case test follows it. Neither version has been
+judged by sign-off on a routed top: the run ended with the working session
+during the first round's detailed routing.

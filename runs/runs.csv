@@ -47,3 +47,4 @@ tile-so7,kvd_tile,signoff,114.3,0.0,8.5,0,0,6244,47370,16ba03d,"make signoff as 
 top-so7,kvd_top,signoff,71.1,0.0,3.8,0,0,3518,22475,16ba03d,"make signoff as one command: SIGNOFF FAIL, electrical only (input64/A slew 320.6 ps against 320, scan_out[16] with no port buffer); power 314.5 mW, drop 1.26% VDD and 1.18% VSS; clock trees taken back out of the flow; record make_signoff_1"
 tile-so8,kvd_tile,signoff,114.3,0.0,8.5,0,0,6244,47370,8fa120f,"tile of the make signoff run of 8fa120f on a machine about twice as slow (detailed route 2 h 27 min on 4 threads), signed off beside the top's flow with --record: SIGNOFF PASS, 27 checks, every figure as tile-so7; record make_signoff_2"
 tile_eco_t1,kvd_tile,eco,-25.7,,12.9,,,,,93db044,"repair path of the shared ECO round steps tried on the tile-so8 database with a 971 ps period (42 setup endpoints failing): stops in setup repair with RSZ-0074 on a 56-pin net, also after a new global route and without buffering; the unchanged stage gives the run's own figures (nothing to repair); record make_signoff_2"
+top_eco_p1,kvd_top,eco,104.2,0.0,-3.1,,,,,8fa120f,"top ECO stage of the make signoff run of 8fa120f, up to the first round's detailed route (the run ended with the session): before it setup +104.2 ps SS, hold -3.1 ps FF, 16 slew violations; scan_out[16] driven by its last scan flop and one other load, given a buffer; three stream inputs 36.6 to 61.8 ps over the slew limit with their loads at the spine edge left without a repeater by that version's rule, since changed; record make_signoff_2"

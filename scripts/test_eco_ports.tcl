@@ -11,8 +11,8 @@
 #   - before the repair, the two outputs that have no buffer of their own
 #     (scan_out[16] and m_out_tdata[0]) are found, and m_out_tvalid is not;
 #   - after it, every output is driven by a buffer that drives nothing else;
-#   - a stream input whose load stands deep in the spine gets a repeater,
-#     and one whose load stands at the spine edge at its pin's height does not;
+#   - both stream inputs get a repeater, the one whose load stands deep in
+#     the spine and the one whose load stands at the spine edge;
 #   - the round legalizes the new cells and takes the nets of the new
 #     buffers out of the routing; the incremental global route closes.
 # Detailed routing is left out: on this small case it had not passed its
@@ -94,8 +94,8 @@ if {!$skip} {
 set touched [::kvd_eco::unroute_touched $before]
 global_route -end_incremental
 if {!$skip} {
-  # Input and output nets of the two output buffers and of the repeater
-  expect {$touched == 6} "the round routes again the 6 nets of the new buffers, not $touched"
+  # Input and output nets of the two output buffers and of the two repeaters
+  expect {$touched == 8} "the round routes again the 8 nets of the new buffers, not $touched"
 }
 expect {[grt::have_routes]} "the global route stands after the round"
 
@@ -119,18 +119,17 @@ foreach inst [$block getInsts] {
     lappend repeaters $inst
   }
 }
-expect {[llength $repeaters] == 1} "one stream input gets a repeater, not [llength $repeaters]"
-if {[llength $repeaters] == 1} {
-  set repeater [lindex $repeaters 0]
+expect {[llength $repeaters] == 2} "both stream inputs get a repeater, not [llength $repeaters]"
+foreach repeater $repeaters {
   set input_net [[$repeater findITerm A] getNet]
   expect {[llength [$input_net getBTerms]] == 1 &&
-          [[lindex [$input_net getBTerms] 0] getName] eq "s_lat_tdata\[0\]"} \
-    "the repeater takes s_lat_tdata\[0\] from its pin"
-  set deep_net [[[$block findInst u_deep] findITerm A] getNet]
-  expect {$deep_net eq [[$repeater findITerm Y] getNet]} "the repeater drives the deep load"
+          [string match "s_lat_tdata*" [[lindex [$input_net getBTerms] 0] getName]]} \
+    "[$repeater getName] takes a stream input from its pin"
 }
-set edge_net [[[$block findInst u_edge] findITerm A] getNet]
-expect {[llength [$edge_net getBTerms]] == 1} "the load at the spine edge stays on its port net"
+foreach load {u_deep u_edge} {
+  set net [[[$block findInst $load] findITerm A] getNet]
+  expect {[llength [$net getBTerms]] == 0} "$load is driven by a repeater, not by its port"
+}
 
 if {[llength $failures] > 0} {
   foreach failure $failures {

@@ -18,7 +18,13 @@ package require json
 # KVD_PORT_SLEW_MARGIN (10 ps) below the limit, not at it: the loads that
 # the round adds are timed on their global-route estimate, and on run
 # make_signoff_1 one stream input ended 0.56 ps over the limit on the last
-# extraction, which no round had taken.
+# extraction, which no round had taken. A net whose loads already stand at
+# the spine edge gets its repeater too: the new net from the pin is routed
+# again, and on the run of record make_signoff_2 three stream inputs
+# (356.6 to 381.8 ps before the ECO) had their only loads at the spine edge
+# and their wires over the limit, while make_signoff_1, whose rounds gave
+# every stream input over the limit a repeater, ended with input64/A alone
+# over it.
 proc port_repeaters {round {margin ""} {apply 1}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -65,19 +71,6 @@ proc port_repeaters {round {margin ""} {apply 1}} {
       set x [expr {[lindex $spine 0] + 0.5}]
     } else {
       set x [expr {[lindex $spine 1] - 1.5}]
-    }
-    # A repeater shortens the wire from the pin only where a load stands
-    # deeper in the spine or off the pin's height
-    set deeper 0
-    foreach iterm [[$block findNet $name] getITerms] {
-      lassign [[$iterm getInst] getLocation] load_x load_y
-      if {abs($load_x / double($dbu) - $x) > 3.0 || abs($load_y / double($dbu) - $y) > 3.0} {
-        set deeper 1
-      }
-    }
-    if {!$deeper} {
-      utl::warn FLW 995 "ECO round $round: $name has its loads at the spine edge already, no repeater"
-      continue
     }
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [sta::find_net $name] \
       -location [list $x $y] -buffer_name port_repeater_${round}_$count

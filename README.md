@@ -84,7 +84,12 @@ hand-placed case in CI (`scripts/test_eco_ports.tcl`), not yet on a routed
 top. The one-command run of the present flow (commit 8fa120f, record
 `runs/make_signoff_2.rst`) ran on a machine on which every stage took about
 twice as long as before: it needs about 9 h there, longer than a working
-session, and had reached the top's global route when this was written. Its
+session, and had reached the first ECO round of the top when this was
+written. That round showed a fault of the port repair as first written:
+it left alone stream inputs whose loads already stand at the spine edge,
+three of which were 36 to 62 ps over the slew limit. The rule now gives
+them their repeater too, so that their wires are routed again, as the
+rounds of `make_signoff_1` did. Its
 tile, signed off beside it, says SIGNOFF PASS with 27 checks and every
 figure of run `tile-so7` (run `tile-so8`: setup +114.3 ps SS, hold +8.5 ps
 FF, virus 25.849 mW).
