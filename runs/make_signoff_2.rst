@@ -112,5 +112,20 @@ limit a repeater and ended with ``input64/A`` alone over it, so the
 repeater's new route from the pin is what cures them. The rule was
 changed after this run (every stream input within the margin gets its
 repeater), and the small-case test follows it. Neither version has been
-judged by sign-off on a routed top: the run ended with the working session
-during the first round's detailed routing.
+judged by sign-off on a routed top.
+
+The first round's extraction, read before the session ended during the
+second round's detailed routing, confirms both: ``scan_out[16]`` keeps its
+new buffer (round 2 found no output without one), and the nets left alone
+stay over the limit.
+
+.. code-block:: text
+
+   eco round1 slow setup     30.8 ps  hold     16.3 ps
+   eco round1 fast setup    214.6 ps  hold      9.4 ps
+   eco round1 slew violations 9, capacitance violations 0
+   eco port s_lat_tdata[124]       hold4806/A                   slew  390.7 ps, limit  320.0 ps
+   eco port s_lat_tdata[8]         hold7577/A                   slew  340.6 ps, limit  320.0 ps
+   eco port s_wgt_tdata[27]        input197/A                   slew  359.1 ps, limit  320.0 ps
+   [INFO FLW-0993] ECO round 2: 0 output ports without a buffer of their own get one
+   [INFO FLW-0982] ECO round 2: 41 nets to route again
