@@ -70,11 +70,11 @@ has been done.
        a net are points on its own M9 straps inside its pads (section 8).
      - Top sign-off (grid, routing, ir) with generated sources, and the drop
        at every tile placement.
-     - passed (top sign-off ``ir`` on run ``top-so5``: 1.27% on VDD and
-       1.17% on VSS at the 648 bump points at 337.4 mW, share 1.6%; at
-       every tile placement at most 1.49% on VDD and 1.23% on VSS at 1.25 x
-       virus power, ``scripts/ir_per_tile.py`` on runs ``top-so6`` and
-       ``tile-so5``, run ``top-own2``)
+     - passed (top sign-off ``ir`` on run ``top-so8``: 1.26% on VDD and
+       1.18% on VSS at the 648 bump points at 314.5 mW, share 1.6%; at
+       every tile placement at most 1.34% on VDD and 1.10% on VSS at 1.25 x
+       virus power, ``scripts/ir_per_tile.py`` on runs ``top-so8`` and
+       ``tile-so8``, run ``top-own3``)
    * - R7
      - A 375 um outline breaks the 50 um bump grid of abutted engines.
      - medium
@@ -87,19 +87,20 @@ has been done.
      - Macro clock pins on an early tap of the register tree (section 4.4).
      - Top sign-off hold at the fast corner in every mode, with the macro
        clock arrivals and hold-cell count in the run record.
-     - passed (run ``top-so5``: hold slack +5.8 ps over every mode and
-       corner, at FF on a stream-input port path; SRAM clock pins 32.7 to
-       45.8 ps ahead of their launching registers at FF and 37.9 to 55.3 ps
-       at SS; 8 of the 868 SRAM input pins behind hold buffers, 9 cells in
-       all, run ``top_eco_3``; flat across both levels +8.2 ps at FF, run
-       ``top-own2``)
+     - passed (run ``top-so8``: hold slack +3.6 ps over every mode and
+       corner, at FF on a stream-input port path, +12.7 ps at SS; on the
+       flow's extraction after the ECO stage, run ``top_eco_p2``, SRAM clock
+       pins 26.7 to 64.2 ps ahead of their launching registers at FF and
+       34.9 to 99.0 ps at SS, and 19 of the 868 SRAM input pins behind hold
+       buffers, 30 cells in all; flat across both levels +10.4 ps at FF and
+       +9.1 ps at SS, run ``top-own3``)
    * - R9
      - A parameter override on the hardened tile fails the levels check.
      - low
      - ``COLUMNS`` is set in ``kvd_pkg``, and no tile instance overrides it.
      - Top sign-off, checks design and levels.
-     - passed (run ``top-so5``: design and levels, the tile's run
-       ``tile-so4`` saying PASS)
+     - passed (run ``top-so8``: design and levels, the tile's run
+       ``tile-so8`` saying PASS)
    * - R10
      - MBIST requested between layers while the other latent buffer holds the
        next layer's first batch: the drain closes ``s_wgt``, the batch waits
@@ -126,10 +127,10 @@ has been done.
        M7 crossings, the same in R0 and MY (section 8).
      - Tile sign-off ``ir`` with those sources, and the drop at every tile
        placement.
-     - passed (tile sign-off ``ir``, 0.181% on VDD and 0.141% on VSS at
-       28.41 mW against 0.8%, run ``tile-so4``; at every placement the top's
-       drop at the tile's pins plus the tile's own is at most 1.49% at 1.25 x
-       virus power, run ``top-own2``)
+     - passed (tile sign-off ``ir``, 0.147% on VDD and 0.116% on VSS at
+       25.849 mW against 0.8%, run ``tile-so8``; at every placement the
+       top's drop at the tile's pins plus the tile's own is at most 1.34% at
+       1.25 x virus power, run ``top-own3``)
 
    * - R13
      - MBIST requested while a new layer's weight set loads and none of its

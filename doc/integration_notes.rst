@@ -40,6 +40,13 @@ the functional mode only. The clock ports have no driving cell in them, so
 each arc starts at the pin, and no derate for on-chip variation, which the
 writer leaves out.
 
+The views and the figures of this document come from the signed-off
+databases of runs ``tile-so8`` and ``top-so8``. These were built in stages
+rather than by one command. The ``make signoff`` run of commit 8fa120f
+built both levels up to the top's routed database, and the top's ECO stage
+of commit c23bafb then ran on that routed top (run ``top_eco_p2``, run
+record ``make_signoff_2``).
+
 2 Bumps and abutment
 ====================
 
@@ -110,16 +117,16 @@ output of its west neighbour when engines abut in a row.
 at 10 ns on ``clk`` (``test_mode`` = 1, ``scan_en`` = 1). The engine's
 insertion delay from the ``clk`` pin to the registers of its own top level,
 which the chip's tree balances against, is the mean clock arrival that the
-top's sign-off measures (run ``top-so6``), and the tiles' registers lie
-within 49.0 ps of each other and of the top's at SS (flat analysis, run
-``top-own2``). The following table gives it.
+top's sign-off measures (run ``top-so8``), and the tiles' registers lie
+within 43.7 ps of each other and of the top's at SS and within 47.3 ps at
+FF (flat analysis, run ``top-own3``). The following table gives it.
 
 ======  ==============  ==================
 Corner  ``clk`` mean    ``ring_clk`` mean
 ======  ==============  ==================
-SS      509.5 ps        182.6 ps
-TT      398.6 ps        147.4 ps
-FF      334.3 ps        127.7 ps
+SS      472.5 ps        170.9 ps
+TT      364.2 ps        134.1 ps
+FF      302.6 ps        114.0 ps
 ======  ==============  ==================
 
 The timing models carry the same latency in their arcs. Skew inside the
@@ -157,21 +164,21 @@ The engine is closed against the following budgets of its neighbours, all
 relative to the ``clk`` or ``ring_clk`` edge at the engine's pins, with the
 neighbour's driver taken as a BUFx4 and each output loaded with 4 fF.
 
-==================================================  =========  ==========
-Ports                                               Input      Output
-                                                    delay      delay
-==================================================  =========  ==========
-``s_lat_tdata``, ``_tvalid``, ``_tlast``;           555 ps     555 ps
+==================================================  ==========  ==========
+Ports                                               Input       Output
+                                                    delay       delay
+==================================================  ==========  ==========
+``s_lat_tdata``, ``_tvalid``, ``_tlast``;           555 ps      555 ps
 ``s_lat_tready``
-``s_wgt_tdata``, ``_tvalid``, ``_tlast``;           500 ps     500 ps
+``s_wgt_tdata``, ``_tvalid``, ``_tlast``;           500 ps      500 ps
 ``s_wgt_tready``
-``m_out_tready``; ``m_out_tdata``, ``_tvalid``,     445 ps     445 ps
+``m_out_tready``; ``m_out_tdata``, ``_tvalid``,     445 ps      445 ps
 ``_tlast``
-``ring_in``, ``ring_shift``, ``_capture``,          4 ns       4 ns
+``ring_in``, ``ring_shift``, ``_capture``,          4 ns        4 ns
 ``_update``; ``ring_out``
-``scan_in``, ``scan_out`` (shift mode)              20% of     20% of
-                                                    the period the period
-==================================================  =========  ==========
+``scan_in``, ``scan_out`` (shift mode)              20% of      20% of
+                                                    the period  the period
+==================================================  ==========  ==========
 
 The budgets leave the gather fabric 555 ps and the attention neighbour
 445 ps of the cycle. ``rst_n`` and ``ring_rst_n`` must reach the engine
@@ -220,19 +227,19 @@ The engine's sign-off counts the static drop from the bumps to every cell,
 with each bump as a set of sources on its own M9 straps. The following table
 gives the engine's share at 1.25 times the power virus, the drop of the top
 and of the tile added at every one of the eight tile placements (run
-``top-own2``).
+``top-own3``, on runs ``top-so8`` and ``tile-so8``).
 
-======  ==================  ============================
-Rail    Worst drop          Where
-======  ==================  ============================
-VDD     1.49%          ``u_tile_4``, top 7.09 mV and tile 1.27 mV
-VSS     1.23%          ``u_tile_0``
-======  ==================  ============================
+======  ==========  ============================================
+Rail    Worst drop  Where
+======  ==========  ============================================
+VDD     1.34%       ``u_tile_4``, top 6.47 mV and tile 1.03 mV
+VSS     1.10%       ``u_tile_0``, top 5.37 mV and tile 0.81 mV
+======  ==========  ============================================
 
 The limit of 3% a rail holds from the pads down, so the chip's grid and
 package must deliver the nominal 0.7 V at every pad, within their own budget
-outside the engine's. At the virus the engine draws 337.4 mW at TT,
-about 18 mA a bump on each net.
+outside the engine's. At the virus the engine draws 314.5 mW at TT (run
+``top-so8``), about 17 mA a bump on each net.
 
 10 Estimates and known misses
 =============================
@@ -245,10 +252,12 @@ The following items rest on estimates or stand open.
 - The kit's ASAP7 cells have no antenna rules and no DRC deck beyond the
   flow's, so those checks are the kit's as installed.
 - The top's Liberty views give the minimum clock-to-output of three output
-  ports 21 to 28 ps longer than the netlist does at SS (``make check-views``),
-  and they leave out on-chip variation, which the chip's flow applies.
-- The power virus draws 1.313 times the sustained workload's
-  standard-cell power, against at least 1.4 (run ``top-own2``). The design
-  is not signed off on that item.
+  ports (``m_out_tvalid``, ``m_out_tdata[17]`` and ``s_lat_tready``) 22.7 to
+  26.1 ps longer than the netlist does at SS (``make check-views`` on the
+  ``top-so8`` data), and they leave out on-chip variation, which the chip's
+  flow applies. Their setup figures agree with the netlist.
+- The power virus draws 1.354 times the sustained workload's standard-cell
+  power, against at least 1.4 (run ``top-own3``). The design is not signed
+  off on that item.
 - Activity for power comes from zero-delay simulation, so glitch power is not
   counted.

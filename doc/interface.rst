@@ -135,7 +135,7 @@ MBIST request during a layer                           Takes effect after the la
                                                        engine specification*, section 5.2).
 MBIST request between layers with a batch waiting      ``s_wgt`` stays open for that batch's weight set, and
 for its weights                                        ``s_lat`` until that layer's last batch.
-MBIST request while a new layer's weight set loads    ``s_lat`` stays open until that layer's last batch,
+MBIST request while a new layer's weight set loads     ``s_lat`` stays open until that layer's last batch,
 and none of its latents has arrived                    because nothing else would empty the set.
 MBIST request with nothing accepted                    Both streams close at once and MBIST runs.
 ``mbist_enable`` cleared while draining                Request withdrawn, streams open again.

@@ -39,13 +39,16 @@ in OpenSTA and OpenROAD, checks that the top's netlist takes its SPEF with
 no unannotated driver, and compares seven port paths of the top's SS Liberty
 with the netlist and parasitics, within 1 ps. On the ``top-so6`` data it
 failed at first on the sign-off SPEF, whose divider the Verilog reader does
-not share (64,091 instances unannotated), and now fails on three output
-ports, whose minimum clock-to-output is 21 to 28 ps longer in the Liberty.
+not share (64,091 instances unannotated). On the ``top-so8`` data 13 items
+pass and 3 fail, on three output ports (``m_out_tvalid``,
+``m_out_tdata[17]`` and ``s_lat_tready``) whose minimum clock-to-output is
+22.7 to 26.1 ps longer in the SS Liberty than in the netlist. The setup
+figures agree.
 ``ir_excerpt.py`` gives the worst drop points of each level and rail for
 ``make deliverables``. ``power_split.py`` (``make power-split``) sums the
 power check's instance power by group for the workload, the virus,
 constant operands, no data activity and every data net switching; it is a
-measurement, and its figures are in ``runs/power_ratio_1.rst``.
+measurement, and its figures are in the run record ``power_ratio_1``.
 
 2 Flat timing
 =============
@@ -303,47 +306,62 @@ Script                    Result on the placed databases
 The timing and skew figures show only that the scripts run on a design of
 this size.
 
-On the final data of both levels (sign-off runs ``tile-so5`` and
+On the earlier final data of both levels (sign-off runs ``tile-so5`` and
 ``top-so6``, made from an empty build folder; run ``top-own2``) every script
-ran to its end, and each was seen failing on its kept bad input in the same
-session (``make test-own-signoff test-own-signoff-layout``). The following
-table gives what each found.
+ran to its end, and each was seen failing on its kept bad input (``make
+test-own-signoff test-own-signoff-layout``). Every script but
+``power_ratio.py`` passed there, and the power ratio was 1.313.
+
+The final data are now those of the sign-off runs ``tile-so8`` and
+``top-so8``, which both say SIGNOFF PASS. They were built in stages rather
+than by one command. The ``make signoff`` run of commit 8fa120f built both
+levels up to the top's routed database, and the top's ECO stage of commit
+c23bafb then ran on that routed top (run ``top_eco_p2``, run record
+``make_signoff_2``). On these data ``make own-signoff`` ran every script to
+its end (run ``top-own3``). The following table gives what each found.
 
 ========================  =========================================================================
-Script                    Result on the final data (run ``top-own2``)
+Script                    Result on the final data (run ``top-own3``)
 ========================  =========================================================================
-``flat_timing.py``        18 passed: setup +33.4 ps SS, +220.4 ps FF; hold +18.4 ps SS, +8.2 ps
-                          FF, the same in func, mbist and shift (shift setup +5,365.2 ps SS)
-``clock_skew.py``         6 passed: 49.0 ps at SS, 45.5 ps at FF over 49,766 registers
-``ir_per_tile.py``        18 passed: at most 1.49% on VDD (``u_tile_4``: top 7.09 mV, tile
-                          1.27 mV) and 1.23% on VSS (``u_tile_0``) at 1.25 x virus
-``power_ratio.py``        fails: 1.313 (virus 251.449 mW, workload 191.495 mW; tile 1.314,
-                          top 1.304)
-``slvt_share.py``         4 passed: 2 of 403,925 engine cells SLVT, all in the top
+``flat_timing.py``        18 passed: setup +33.0 ps SS, +209.5 ps FF; hold +9.1 ps SS, +10.4 ps
+                          FF, the same in func, mbist and shift (shift setup +5,283.6 ps SS,
+                          +5,541.4 ps FF)
+``clock_skew.py``         6 passed: 43.7 ps at SS, 47.3 ps at FF over 49,766 registers
+``ir_per_tile.py``        18 passed: at most 1.34% on VDD (``u_tile_4``: top 6.47 mV, tile
+                          1.03 mV) and 1.10% on VSS (``u_tile_0``: top 5.37 mV, tile 0.81 mV)
+                          at 1.25 x virus
+``power_ratio.py``        fails: 1.354 (virus 228.578 mW, workload 168.796 mW; tile 1.354,
+                          top 1.359)
+``slvt_share.py``         4 passed: 2 of 401,436 engine cells SLVT, both in the top (tile 0 of
+                          47,370, top 2 of 22,476)
 ``broadcast_latency.py``  34 passed: every tile input bit four flip-flops from its source
 ========================  =========================================================================
 
-``power_ratio.py`` was first run on the routed databases before the top's
-last ECO stage (``build/kvd_tile/eco`` and ``build/kvd_top/eco``), with each power check
-counting over the compute phase and with the twelve-batch power virus of
-the *Agrigento-KVD engine specification*, section 8.1. The window was
-3,488.5 ns in the virus and 1,782.0 ns in the workload. The following table
-gives the standard-cell power of each level.
+Each power check counts over the compute phase, with the twelve-batch
+power virus of the *Agrigento-KVD engine specification*, section 8.1. The
+following table gives the standard-cell power of each level on the final
+data (runs ``tile-so8`` and ``top-so8``, run ``top-own3``).
 
 =============================  ==============  ================  ======
 Level                          Virus (mW)      Workload (mW)     Ratio
 =============================  ==============  ================  ======
-``kvd_tile``                   28.406          21.617            1.314
-``kvd_top``, own cells         24.425          18.703            1.306
-Engine, top and eight tiles    251.672         191.640           1.313
+``kvd_tile``                   25.849          19.096            1.354
+``kvd_top``, own cells         21.787          16.028            1.359
+Engine, top and eight tiles    228.578         168.796           1.354
 =============================  ==============  ================  ======
 
-The item ``engine/ratio`` fails at 1.313 against at least 1.4. With the
-earlier virus the same window gave 1.025. In the tile the virus gives 42%
-more net transitions than the workload, but a run with constant operands
-still draws 9.9 mW, most of it in the clock tree and at the flip-flop clock
-pins, so the power rises by only 31%. The activity comes from a simulation
-without delays, so glitches are not counted.
+The item ``engine/ratio`` fails at 1.354 against at least 1.4. The clock
+trees of ``BUFx8`` and ``BUFx12f`` with ``BUFx16f`` roots, which draw less
+than the earlier trees in both runs, raised it from 1.313 (run
+``top-own2``). When ``power_ratio.py`` was first run, on the routed
+databases before the top's last ECO stage of that time (the tile of run
+``tile-so4``), the window was 3,488.5 ns in the virus and 1,782.0 ns in the
+workload, and the earlier virus gave 1.025 over the same window. In that
+tile, with the earlier clock tree, the virus gave 42% more net transitions
+than the workload, but a run with constant operands still drew 9.9 mW, most
+of it in the clock tree and at the flip-flop clock pins, so the power rose
+by only 31%. The activity comes from a simulation without delays, so
+glitches are not counted.
 
 The floor was read from the tile's RTL, flattened by Yosys with its clock
 gates kept as cells (``proc``, ``flatten``, ``opt_dff``, then each register

@@ -232,18 +232,18 @@ The accumulator loop is never stalled.
 The following table gives the tile's pipeline, counted in edges from the
 edge E0 at which a segment enters the latent input register.
 
-=====  ===========================================================
-Edge   Stage
-=====  ===========================================================
-E0     latent input register, weight copy into the active register
-E1     products, maximum exponent of each group of four products
-E2     ``Qmax`` and the window shift amounts
-E3     alignment and the first adder tree levels
-E4     rest of the adder tree, column sum ``Z``
-E5-E7  FP32 conversion (leading zeros, normalization, rounding)
-E8-E11 FP32 addition with the accumulator row
-E12    accumulator row write, BF16 result row write in segment 31
-=====  ===========================================================
+======  ===========================================================
+Edge    Stage
+======  ===========================================================
+E0      latent input register, weight copy into the active register
+E1      products, maximum exponent of each group of four products
+E2      ``Qmax`` and the window shift amounts
+E3      alignment and the first adder tree levels
+E4      rest of the adder tree, column sum ``Z``
+E5-E7   FP32 conversion (leading zeros, normalization, rounding)
+E8-E11  FP32 addition with the accumulator row
+E12     accumulator row write, BF16 result row write in segment 31
+======  ===========================================================
 
 ``kvd_pkg::TILE_LATENCY`` (12) is the number of cycles from the edge at which
 a segment-31 token enters the input register to the edge that writes its
@@ -339,19 +339,19 @@ Every crossing between the domains is a two-stage synchronizer of a single
 bit, or data held stable and qualified by such a bit. The following table
 lists them.
 
-======================  =========  =======================================================
-Signal                  Direction  Scheme
-======================  =========  =======================================================
-``mbist_enable``        ring->core synchronizer, quasi-static configuration bit
-``ring_rst_n``          pin->ring  reset synchronizer
-``rst_n``               pin->core  reset synchronizer
-``mbist_state[1:0]``    core->ring synchronizer of each bit, Gray coded
-``idle``                core->ring synchronizer
-``weights_loaded``      core->ring synchronizer
-``framing_error``       core->ring synchronizer of a sticky bit
-MBIST results           core->ring held data, captured only while the synchronized
-                                   ``mbist_state`` is done
-======================  =========  =======================================================
+======================  ==========  =======================================================
+Signal                  Direction   Scheme
+======================  ==========  =======================================================
+``mbist_enable``        ring->core  synchronizer, quasi-static configuration bit
+``ring_rst_n``          pin->ring   reset synchronizer
+``rst_n``               pin->core   reset synchronizer
+``mbist_state[1:0]``    core->ring  synchronizer of each bit, Gray coded
+``idle``                core->ring  synchronizer
+``weights_loaded``      core->ring  synchronizer
+``framing_error``       core->ring  synchronizer of a sticky bit
+MBIST results           core->ring  held data, captured only while the synchronized
+                                    ``mbist_state`` is done
+======================  ==========  =======================================================
 
 The configuration has a single bit, so it crosses by a synchronizer and needs
 no update handshake. The ring's ``ring_update`` strobe loads the
@@ -472,8 +472,10 @@ Logic column                29.09 um
 Bumps                       6 x 9, 27 per net
 ==========================  ===================
 
-The outline is 0.135 mm2 against the planned 0.100 mm2, because the tile
-holds about 41,500 cells against the estimate of 27,000.
+The outline is 0.135 mm2 against the planned 0.100 mm2, because the tile's
+first placement (run ``tile-p6``) held about 41,500 cells against the
+estimate of 27,000. The signed-off tile (run ``tile-so8``) has 47,370
+placed cells.
 
 8 Power
 =======
@@ -516,11 +518,12 @@ number of a row, in Gray code, takes eight mantissa bits of its weights, which
 keeps the 512 rows of a tile distinct. Each element code has an exponent
 field that keeps the code and its complement finite and nonzero. Among such
 codes, the ones in ``model/gen_vectors.py`` gave the most net transitions in
-the tile's final netlist, 42% more than the sustained workload. Free codes
-for even and odd tokens in place of complement pairs, screened from the
-reference model, gave a tile 0.7% and 2.6% less power in the two best
-candidates, because the latent bus then toggles fewer bits, so the
-complement pairs stay.
+the tile's final netlist of runs ``tile-so4`` and ``tile-so5``, with the
+earlier clock tree, 42% more than the sustained workload. Free codes for
+even and odd tokens in place of complement pairs, screened from the
+reference model, gave the tile of run ``tile-so5`` 0.7% and 2.6% less power
+in the two best candidates, because the latent bus then toggles fewer bits,
+so the complement pairs stay.
 
 Power is counted over the compute phase of each run. It starts at the
 transfer of the last beat of the weight set or of the first batch's last

@@ -127,21 +127,21 @@ Clock tree (adopted). Trees of BUFx8 and BUFx12f leaves, up to 30 sinks
 within 50 um, with BUFx16f at each root, were built from the same placed
 tile. The following table compares them at the clock tree stage.
 
-=================================  ========  ========  ========  ========
-Tile at clock tree synthesis       BUFx24    x4/x8/x12 x8/x12    x8/x12
-                                   (stock)   stock     30, 50    40, 60
-                                             clusters  um        um
-=================================  ========  ========  ========  ========
-Clock network, workload (mW)       4.833     4.023     2.292     2.131
-Workload (mW)                      21.552    20.707    19.010    18.898
-Virus (mW)                         28.274    27.387    25.693    25.591
-Ratio                              1.312     1.323     1.352     1.354
-Setup slack at SS (ps)             131.9     133.7     133.0     131.4
-Hold slack at FF (ps)              14.6      14.9      14.8      14.5
-Clock insertion at SS (ps)         272.9     252.7     254.2     258.7
-Register spread at SS (ps)         41.0      24.7      25.8      33.6
-Hold buffers                       5,126     4,937     4,985     5,161
-=================================  ========  ========  ========  ========
+=================================  =========  =========  =========  =========
+Tile at clock tree synthesis       BUFx24     x4/x8/x12  x8/x12     x8/x12
+                                   (stock)    stock      30, 50     40, 60
+                                              clusters   um         um
+=================================  =========  =========  =========  =========
+Clock network, workload (mW)       4.833      4.023      2.292      2.131
+Workload (mW)                      21.552     20.707     19.010     18.898
+Virus (mW)                         28.274     27.387     25.693     25.591
+Ratio                              1.312      1.323      1.352      1.354
+Setup slack at SS (ps)             131.9      133.7      133.0      131.4
+Hold slack at FF (ps)              14.6       14.9       14.8       14.5
+Clock insertion at SS (ps)         272.9      252.7      254.2      258.7
+Register spread at SS (ps)         41.0       24.7       25.8       33.6
+Hold buffers                       5,126      4,937      4,985      5,161
+=================================  =========  =========  =========  =========
 
 Clusters of 30 within 50 um were taken: 40 within 60 um saved another
 0.16 mW but spread the registers by 8 ps more and needed 176 more hold

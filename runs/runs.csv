@@ -48,3 +48,6 @@ top-so7,kvd_top,signoff,71.1,0.0,3.8,0,0,3518,22475,16ba03d,"make signoff as one
 tile-so8,kvd_tile,signoff,114.3,0.0,8.5,0,0,6244,47370,8fa120f,"tile of the make signoff run of 8fa120f on a machine about twice as slow (detailed route 2 h 27 min on 4 threads), signed off beside the top's flow with --record: SIGNOFF PASS, 27 checks, every figure as tile-so7; record make_signoff_2"
 tile_eco_t1,kvd_tile,eco,-25.7,,12.9,,,,,93db044,"repair path of the shared ECO round steps tried on the tile-so8 database with a 971 ps period (42 setup endpoints failing): stops in setup repair with RSZ-0074 on a 56-pin net, also after a new global route and without buffering; the unchanged stage gives the run's own figures (nothing to repair); record make_signoff_2"
 top_eco_p1,kvd_top,eco,104.2,0.0,-3.1,,,,,8fa120f,"top ECO stage of the make signoff run of 8fa120f, up to the first round's detailed route (the run ended with the session): before it setup +104.2 ps SS, hold -3.1 ps FF, 16 slew violations; scan_out[16] driven by its last scan flop and one other load, given a buffer; three stream inputs 36.6 to 61.8 ps over the slew limit with their loads at the spine edge left without a repeater by that version's rule, since changed; record make_signoff_2"
+top_eco_p2,kvd_top,eco,21.8,0.0,11.8,,,,,c23bafb,"top ECO stage of c23bafb on the routed top of the make signoff run of 8fa120f: two rounds, 825 and 14 hold buffers, 6 stream-input repeaters, scan_out[16] buffered, 1612 and 39 nets routed again with no violation; closed after round 2 (setup +21.8 ps SS, hold +11.8 ps FF, 0 slew violations), nothing to swap; record make_signoff_2"
+top-so8,kvd_top,signoff,31.6,0.0,3.6,0,0,3518,22476,c23bafb,"signoff run signoff/kvd_top.toml -j 12 --record on top_eco_p2 with tile-so8: SIGNOFF PASS, 29 checks; worst slew 314.9 ps, no port without a buffer; power 314.5 mW, drop 1.26% VDD and 1.18% VSS; clock slew 58.3 ps, port skew 22.5 ps; mutants 29 of 30 and 20 of 20; record make_signoff_2"
+top-own3,kvd_top,own checks,33.0,0.0,9.1,,,,,c23bafb,"make own-signoff on tile-so8 and top-so8: flat timing 18 pass (setup +33.0 ps SS, hold +9.1 ps SS and +10.4 ps FF), skew 43.7 ps SS and 47.3 ps FF over 49766 registers, drop at every placement at most 1.34% VDD (u_tile_4) and 1.10% VSS (u_tile_0) at 1.25 x virus, SLVT 2 of 401436 cells, broadcast 34 pass; power ratio fails at 1.354 (virus 228.578 mW, workload 168.796 mW; tile 1.354, top 1.359); record make_signoff_2"

@@ -1,6 +1,6 @@
-==========================================================
+=============================================================
 top_route_3: kvd_top grid, band routing and stray clock sinks
-==========================================================
+=============================================================
 
 The top was run again from its floorplan with three changes, each aimed at
 a miss of run ``top-so3`` whose cause had been read from that run's data.
