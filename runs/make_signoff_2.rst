@@ -234,6 +234,9 @@ Step                           Result
                                (virus 228.578 mW, workload 168.796 mW; tile 1.354,
                                top 1.359)
 ``test-own-signoff``           pass
+``top-scan-sim``               pass, 49,915 scan flops in 17 chains, longest 3,111
+``test-top-scan-sim``          pass (the cut chain fails, as it must)
+``test-own-signoff-layout``    pass
 =============================  =====================================================
 
 ``make views`` then built both levels' views from the two sign-off runs'

@@ -49,7 +49,7 @@ its latest measured figure and the run that made it.
 | Signal slew | within the kit's limits | tile 276.3 ps, top 314.9 ps at worst, against 320 ps; every port behind a buffer of its own (pass) | `tile-so8`, `top-so8` |
 | Virus against workload power | at least 1.4 | 1.354: virus 228.6 mW against workload 168.8 mW of standard-cell power over the compute phase, top and 8 tiles (tile 1.354, top 1.359) (fail: with no data activity the tile draws 40.5% and the top 68.7% of its workload power, mostly clock buffers and flip-flop clock pins, measured on the design before the present clock trees; ceiling 2.682 with every data net switching, `make power-split`) | `scripts/power_ratio.py` on `tile-so8`, `top-so8` (run `top-own3`) |
 | MBIST | passes on the final netlist | passes: bench runs `mbist_pass`, `mbist_fault` and `mbist_layer` on the top's final netlist from four starts (gatesim 24 of 24) | `top-so8` |
-| Scan | every chain shifts on the final netlist | tile: 2 chains (2,734 and 2,733 flops); top: SCAN_TOP | `scripts/scan_shift_sim.py`, `scripts/top_scan_shift_sim.py` on `tile-so8`, `top-so8` (run `top-own3`) |
+| Scan | every chain shifts on the final netlist | tile: 2 chains (2,734 and 2,733 flops); top: 17 chains, 49,915 scan flops, each pattern out after as many cycles as the chain has flops (longest 3,111), on the final netlists (pass; with one scan input tied low it fails on that chain, as it must) | `scripts/scan_shift_sim.py`, `scripts/top_scan_shift_sim.py` on `tile-so8`, `top-so8` (run `top-own3`) |
 | Cells | tile 27,000, top 16,000, total 232,000 (estimates) | tile 47,370 routed; top 22,476 placed after the ECO stage (3,518.4 um2); engine 401,436 | `tile-so8`, `top-so8` |
 | Bench | every run passes | 12 of 12 (power virus of twelve batches); top mutants 29 of 30 and 20 of 20; tile mutants 29 of 30 and 19 of 20; coverage 100% of lines and branches | `top-so8`, `tile-so8` |
 
