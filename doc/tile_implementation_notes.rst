@@ -476,9 +476,13 @@ database with the clock period 140 ps shorter (971 ps, 42 setup endpoints
 failing at SS by up to 25.7 ps): setup repair stopped with RSZ-0074, no
 global-route tree for the 56-pin net ``g_column[2].u_column/u_add/net2582``,
 also with a new global route ahead of the incremental one and with
-buffering and cloning left out (record ``runs/make_signoff_2.rst``). The
-branch is therefore open: a tile that needs an ECO repair today would stop
-there.
+buffering and cloning left out (record ``runs/make_signoff_2.rst``). It
+stopped there once more with the parasitics of the whole block estimated
+from placement ahead of the repair (run ``tile_eco_t2``): the setup repair
+still builds its trees from the incremental global route, and the
+placement estimate read setup -7.0 ps where the extraction reads -25.7 ps,
+so it is no substitute either. The branch is therefore open: a tile that
+needs an ECO repair today would stop there.
 
 12 Views for the top
 ====================

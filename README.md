@@ -35,10 +35,10 @@ its latest measured figure and the run that made it.
 | Flat timing across both levels | no negative slack, func, mbist and shift at SS and FF | setup +33.0 ps SS, hold +9.1 ps SS and +10.4 ps FF in every mode, both netlists with each tile's parasitics by its instance path (18 items pass) | `scripts/flat_timing.py` on `top-so8`, `tile-so8` (run `top-own3`) |
 | Tile clock insertion | reported for the top's balance | 246.0 ps mean at SS, 149.2 ps at FF | `tile-so8` |
 | SRAM clock lead | about 40 ps ahead of the launching registers at every corner | 26.7 to 64.2 ps at FF, 34.9 to 99.0 ps at SS; 19 of 868 SRAM input pins behind 30 hold cells | `top_eco_p2` |
-| Throughput | one batch every 256 cycles | 256 cycles between `m_out_tlast` beats (sign-off figure) | `top-so8` |
+| Throughput | one batch every 256 cycles | 256 cycles between `m_out_tlast` beats (sign-off goal, pass) | `top-so8` |
 | Broadcast latency | at most 5 cycles from the SRAM read | 5: four spine flip-flops on every path from the SRAM outputs to the 183 input bits of each of the 8 tiles, then the tile's input register (34 items pass) | `scripts/broadcast_latency.py` on `top-so8` (run `top-own3`) |
 | Tile utilization and outline | 58% at floorplan, near square | 58.0%, 101.736 x 103.680 um | `tile-p6` |
-| Outline goals | tile at most 10,548 um2, top at most 135,000 um2 | tile 10,548 um2 (goal passes in the tile's release run); top 135,000 um2 | tile release run on `tile-so8`; `top-so8` |
+| Outline goals | tile at most 10,548 um2, top at most 135,000 um2 | tile 10,548 um2 and top 135,000 um2 (both goals pass) | `tile-so8`, `top-so8` |
 | Top outline | multiples of 50 um | 300 x 450 um | `top_place_5`, `scripts/check_top_floorplan.py` |
 | Channels between tiles | at most 12 um | 8.256 um | `top_place_5` |
 | SLVT share | at most 32% of cells | 0.00%: 2 of 401,436 cells (tile 0 of 47,370, top 2 of 22,476) (pass) | `scripts/slvt_share.py` on `tile-so8`, `top-so8` (run `top-own3`) |
