@@ -266,3 +266,12 @@ build/release_tile`` on the tile of run ``tile-so8``: **SIGNOFF PASS**, 28
 checks passing (``goals`` 1 of 1, ``record`` 17 of 17 against the figures
 that ``tile-so8`` wrote), not applicable frozen, macros, antenna, rebuilt,
 levels and faults.
+
+``signoff run signoff/kvd_top.toml --release -j 10 --out
+build/release_top`` on the top of run ``top-so8`` (07:27 to 08:32 UTC):
+**SIGNOFF PASS**, 30 checks passing (``goals`` 2 of 2, ``levels`` 1 of 1,
+``record`` 18 of 18 against the figures that ``top-so8`` wrote), not
+applicable frozen, antenna, rebuilt and faults.
+
+CI (``.ci/run``) passed on a clean clone of commit 95ce41a with an empty
+HOME: 15 of 15 steps.

@@ -52,3 +52,5 @@ top_eco_p2,kvd_top,eco,21.8,0.0,11.8,,,,,c23bafb,"top ECO stage of c23bafb on th
 top-so8,kvd_top,signoff,31.6,0.0,3.6,0,0,3518,22476,c23bafb,"signoff run signoff/kvd_top.toml -j 12 --record on top_eco_p2 with tile-so8: SIGNOFF PASS, 29 checks; worst slew 314.9 ps, no port without a buffer; power 314.5 mW, drop 1.26% VDD and 1.18% VSS; clock slew 58.3 ps, port skew 22.5 ps; mutants 29 of 30 and 20 of 20; record make_signoff_2"
 top-own3,kvd_top,own checks,33.0,0.0,9.1,,,,,c23bafb,"make own-signoff on tile-so8 and top-so8: flat timing 18 pass (setup +33.0 ps SS, hold +9.1 ps SS and +10.4 ps FF), skew 43.7 ps SS and 47.3 ps FF over 49766 registers, drop at every placement at most 1.34% VDD (u_tile_4) and 1.10% VSS (u_tile_0) at 1.25 x virus, SLVT 2 of 401436 cells, broadcast 34 pass; power ratio fails at 1.354 (virus 228.578 mW, workload 168.796 mW; tile 1.354, top 1.359); record make_signoff_2"
 tile_eco_t2,kvd_tile,eco,-25.7,,12.9,,,,,3a03344,"repair path of the tile ECO stage on the tile-so8 database with a 971 ps period, with estimate_parasitics -placement ahead of the repair (an experiment, not in the flow): placement estimates read setup -7.0 ps SS against -25.7 ps extracted, and setup repair still stops with RSZ-0074 on the same 56-pin net, since it builds its trees from the incremental global route; listed open in the tile notes"
+release-t1,kvd_tile,release,114.3,0.0,8.5,0,0,6244,47370,95ce41a,"signoff run signoff/kvd_tile.toml --release on the tile-so8 database: SIGNOFF PASS, 28 checks, record 17 of 17; not the release of record, which needs a one-command make signoff; record make_signoff_2"
+release-p1,kvd_top,release,31.6,0.0,3.6,0,0,3518,22476,95ce41a,"signoff run signoff/kvd_top.toml --release on the top-so8 database: SIGNOFF PASS, 30 checks, goals 2 of 2, record 18 of 18; not the release of record, which needs a one-command make signoff; record make_signoff_2"

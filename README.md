@@ -24,9 +24,9 @@ the same data but one: the power virus reaches 1.354 times the sustained
 workload's standard-cell power, against at least 1.4 (run `top-own3`). The
 design is therefore **not signed off** as a whole on that item, which
 stands in `signoff/pending` with its figure and cause. `signoff run
---release` on the same data says SIGNOFF PASS for the tile (28 checks,
-the outline goal and the record among them); the top's release run had not
-ended when this was written. The following table gives each target against
+--release` on the same data says SIGNOFF PASS at both levels (tile 28
+checks, top 30, the outline goals and the record among them; see "Release
+1.0" below). The following table gives each target against
 its latest measured figure and the run that made it.
 
 | Target | Requirement | Measured | Run |
@@ -134,6 +134,24 @@ and the deliverables hold twelve MBIST logs that pass, with the drop at
 every tile placement at most 1.34% on VDD and 1.10% on VSS at 1.25 x virus
 (`build/deliverables/ir/tile_placements.txt`). The chip team's notes are
 `doc/integration_notes.rst`.
+
+## Release 1.0
+
+Release 1.0 has not been made, and the tag `v1.0` has not been set. Its
+bar is a one-command `make signoff` from a clean checkout of the release
+commit, with `signoff run --release` at both levels, and the one-command
+run does not fit in a working session on the present machine (section
+"Closed and open"). The release bars were run on the staged databases of
+this design (record `runs/make_signoff_2.rst`, section 6):
+
+| Run | Command | Verdict |
+|---|---|---|
+| tile release bars | `signoff run signoff/kvd_tile.toml --release -j 8 --out build/release_tile` on the `tile-so8` database | SIGNOFF PASS, 28 checks; record 17 of 17 against `tile-so8`'s figures |
+| top release bars | `signoff run signoff/kvd_top.toml --release -j 10 --out build/release_top` on the `top-so8` database | SIGNOFF PASS, 30 checks; record 18 of 18 against `top-so8`'s figures |
+
+What a release of this design would leave open: the power ratio (1.354
+against at least 1.4) and the views' minimum clock-to-output at three
+output ports, both in `signoff/pending`.
 
 ## RTL freeze
 
