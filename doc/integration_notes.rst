@@ -147,8 +147,12 @@ Port                    During       After
 ======================  ===========  ==================================================
 ``s_lat_tready``        low          high from the third ``clk`` edge at which
                                      ``rst_n`` is sampled high, with ``mbist_enable``
-                                     = 0; a beat then is beat 0
-``s_wgt_tready``        low          high from the same edge, the weight set empty
+                                     = 0; a beat then is beat 0; with
+                                     ``mbist_enable`` = 1 high at that edge for one
+                                     cycle, a beat then being taken as accepted
+                                     before the request
+``s_wgt_tready``        low          high from the same edge, the weight set empty;
+                                     with ``mbist_enable`` = 1 for one cycle
 ``m_out_tvalid``        low          low until a batch completes
 ``ring_*``              unaffected   unaffected
 ======================  ===========  ==================================================
@@ -176,7 +180,7 @@ Ports                                               Input       Output
 ``_tlast``
 ``ring_in``, ``ring_shift``, ``_capture``,          4 ns        4 ns
 ``_update``; ``ring_out``
-``scan_in``, ``scan_out`` (shift mode)              20% of      20% of
+``scan_in``, ``scan_out`` (shift mode)              40% of      40% of
                                                     the period  the period
 ==================================================  ==========  ==========
 

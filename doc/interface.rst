@@ -107,7 +107,8 @@ Bits        Field                  Reset  Function
 Macro 0 and 1 are ``u_lat_sram_0`` and ``_1``, macros 2 to 9 are
 ``u_wgt_sram_0`` to ``_7``. ``mbist_fail`` and ``mbist_result`` are captured
 only while the synchronized ``mbist_state`` is done, and read as zero
-otherwise. The status bits reach the ring through two-stage synchronizers,
+otherwise. They are those of the last finished run, kept through a core
+reset until the next run starts. The status bits reach the ring through two-stage synchronizers,
 so they lag the core by up to three ``ring_clk`` cycles.
 
 ``idle`` is high when both latent buffers are empty, no latent beat of a
@@ -142,12 +143,16 @@ MBIST request with nothing accepted                    Both streams close at onc
 ``mbist_enable`` cleared while MBIST runs              The run finishes, then normal operation.
 Ring update against the core's copy                    The core takes the new value within three ``clk``
                                                        cycles of the ``ring_clk`` edge, through its
-                                                       synchronizer.
+                                                       synchronizer. The streams close, or open again,
+                                                       two ``clk`` cycles after the core takes it.
 Ring capture while MBIST runs                          Results read as zero; state reads 11.
 First cycle after a core reset ends                    With ``mbist_enable`` = 0, ``s_lat_tready`` and
                                                        ``s_wgt_tready`` rise at the third ``clk`` edge at which
                                                        ``rst_n`` is sampled high, and a beat presented then is
-                                                       accepted as beat 0.
+                                                       accepted as beat 0. With ``mbist_enable`` = 1 both also
+                                                       rise at that edge and fall one cycle later, so one beat
+                                                       of each stream may be accepted, which the drain treats
+                                                       as accepted before the request.
 First cycle after a ring reset ends                    A strobe in that cycle acts.
 Shift, capture and update in one cycle                 Shift wins, then capture, then update.
 =====================================================  ===========================================================

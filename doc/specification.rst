@@ -277,6 +277,11 @@ With a gap-free latent stream and full ``m_out_tready``, consecutive
 ``m_out_tlast`` beats are exactly 256 cycles apart. The testbench measures
 this interval as the figure ``batch_interval_cycles``.
 
+With full ``m_out_tready``, a batch's ``m_out_tlast`` is transferred 312
+cycles after its last latent beat, or 324 cycles after the last beat of its
+weight set if that comes later, and never less than 256 cycles after the
+previous batch's. These figures hold at both ``COLUMNS`` settings.
+
 4 Clocks, resets and modes
 ==========================
 
@@ -312,9 +317,12 @@ flip-flop has one. ``kvd_tile`` receives the core reset already synchronized.
 
 A core reset alone clears the sequencer, the broadcast and weight pipeline
 valid bits, both stream interfaces, the weight set (empty), both latent
-buffers (empty), the collector and the MBIST controller (state off, results
-cleared). The accumulators and the result buffer keep their contents, which
-no output shows. The ring's registers keep their values, and the core follows
+buffers (empty), the collector and the MBIST controller. The MBIST state
+steps to off one bit at a time, since the ring takes it bit by bit: run goes
+to drain at the first reset edge, and every state to off at the next. The
+MBIST results are held data and keep their values, because the ring may still
+read the state as done. Only the start of a run clears them. The accumulators
+and the result buffer also keep their contents, which no output shows. The ring's registers keep their values, and the core follows
 the ring's ``mbist_enable`` again within three cycles after the reset ends.
 
 A ring reset alone returns the ring registers to their defaults
@@ -326,7 +334,11 @@ completes, and a finished one returns the engine to normal operation.
 A domain is in reset from the third edge of its clock at which its reset pin
 is sampled low to the third at which it is sampled high, since the
 synchronizer takes two edges and the registers load their reset values at
-the third. While either domain is in reset, none of its ports accepts a
+the third. The registers act again at the third edge sampled high, so a ring
+strobe sampled at that edge acts, just as the core raises ``s_lat_tready``
+and ``s_wgt_tready`` at it. A pulse sampled low at fewer than three edges
+resets the domain for as many edges as the pin was sampled low, so a
+one-edge reset leaves a running MBIST in drain. While either domain is in reset, none of its ports accepts a
 transfer: ``s_lat_tready``, ``s_wgt_tready`` and ``m_out_tvalid`` are low
 during a core reset, and ``ring_shift``, ``ring_capture`` and ``ring_update``
 are ignored during a ring reset. A beat transferred at the edge at which the
@@ -351,11 +363,19 @@ Signal                  Direction   Scheme
 ``framing_error``       core->ring  synchronizer of a sticky bit
 MBIST results           core->ring  held data, captured only while the synchronized
                                     ``mbist_state`` is done
+``results_shown``       ring->core  synchronizer: the capture has read the state as done
+                                    up to the last ``ring_clk`` edge
 ======================  ==========  =======================================================
 
 The configuration has a single bit, so it crosses by a synchronizer and needs
 no update handshake. The ring's ``ring_update`` strobe loads the
 configuration register, whose output is the synchronizer's source.
+
+The MBIST results stay unchanged from the end of a run until the start of
+the next, which clears them. A run therefore starts only once
+``results_shown`` has been seen low in the core, so the ring has stopped
+taking the state as done before the results change. The results never depend
+on the relation between the two clocks.
 
 4.4 Clock distribution
 ----------------------
@@ -380,8 +400,8 @@ and data sequence from the controller in the spine. It runs March C-
 (``⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0)``, ten operations per
 word), then a checkerboard (write, then read, the word pattern ``0xAA..`` at
 even addresses and ``0x55..`` at odd ones) and its inverse. A read and a
-write of one March element take consecutive cycles at one address. The whole
-run takes 14 x 256 operations plus the pipeline depth, about 3,600 cycles.
+write of one March element take consecutive cycles at one address. ``mbist_state``
+reads 11 for 3,589 cycles, 3,584 operations and five of pipeline.
 
 A comparator beside each macro's pins compares the read data with the
 expected data one cycle after the read. It records a pass or fail flag, the
@@ -398,18 +418,25 @@ effect at a layer boundary, so that no accepted transfer is lost and no
 weight set is destroyed while latents of its layer are still to come:
 
 1. In the drain state, ``s_lat`` stays open until it has accepted a complete
-   batch whose last beat carried ``s_lat_tlast`` and is then closed. If the
-   last batch accepted ended a layer, and neither a latent beat of a new
-   batch nor a beat of a new weight set has been accepted since, ``s_lat``
-   closes at once. A weight set loaded after a layer end opens a new layer,
-   whose last batch the drain must wait for, because nothing else would
-   empty that set.
+   batch whose last beat carried ``s_lat_tlast`` and is then closed, so no
+   beat is accepted after that last beat. If the last batch accepted ended a
+   layer, and neither a latent beat of a new batch nor a beat of a new
+   weight set has been accepted since, ``s_lat`` closes at once. A weight set
+   loaded after a layer end serves the earliest accepted layer that has no
+   set, and opens a new layer only when no accepted batch waits for it. The
+   drain must then wait for that new layer's last batch, because nothing
+   else would empty the set. While ``s_lat_tready`` is high for a beat that
+   would complete a batch, and that batch could end the layer at a
+   boundary, it is low in the next cycle. It rises again after a beat that
+   did not end the layer, or when no beat came.
 2. ``s_wgt`` follows its normal rule while a weight load is in progress or
    while an accepted latent beat still waits for a weight set. It is closed
    once the weight set is empty, no load is in progress and no accepted
    latent beat waits.
 3. MBIST runs when both streams are closed, every accepted batch has been
-   processed, ``m_out`` has sent its last beat and the weight set is empty.
+   processed, ``m_out`` has sent its last beat, the weight set is empty and
+   the ring no longer reads the previous run's results as done
+   (``results_shown`` low, section 4.3).
 
 MBIST leaves the weight set and both latent buffers empty. In the done state
 both streams stay closed and the results are held. Clearing
@@ -417,7 +444,9 @@ both streams stay closed and the results are held. Clearing
 empty, so the next transfer on ``s_wgt`` must be a complete weight set.
 Clearing ``mbist_enable`` in the drain state withdraws the request and opens
 the streams again. Clearing it while MBIST runs lets the run finish, after
-which the engine returns to normal operation.
+which the engine returns to normal operation. The engine acts on
+``mbist_enable`` as it stands when the run ends, so a request set again by
+then ends the run in done.
 
 6 Test
 ======

@@ -128,16 +128,21 @@ module kvd_latent_ingress
 
   // Weight sets started minus layer ends accepted. A positive balance means a
   // set was loaded for a layer whose last batch has not arrived, so a drain
-  // must wait for that batch too. Latents may run two layers ahead.
+  // must wait for that batch too; a set that starts while the balance is
+  // negative serves a layer that has already ended. Latents may run two
+  // layers ahead.
   logic       weight_loading_last;
   logic       set_started;
   logic       layer_ended;
   logic [2:0] layer_balance;
+  logic [2:0] balance_next;
   logic       weights_ahead;
+  logic       boundary_in_transit;
 
   assign set_started   = weight_loading & ~weight_loading_last;
   assign layer_ended   = completing & beat_last;
-  assign weights_ahead = ~layer_balance[2] & (layer_balance != 3'd0);
+  assign balance_next  = layer_balance + 3'(set_started) - 3'(layer_ended);
+  assign weights_ahead = ~balance_next[2] & (balance_next != 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n || mbist_running) begin
@@ -145,13 +150,19 @@ module kvd_latent_ingress
       layer_balance       <= 3'd0;
     end else begin
       weight_loading_last <= weight_loading;
-      layer_balance       <= layer_balance + 3'(set_started) - 3'(layer_ended);
+      layer_balance       <= balance_next;
     end
   end
 
-  assign layer_boundary = layer_end_next & (fill_count_next == 8'd0) & ~weights_ahead & ~set_started;
+  // The drain closes the stream at a layer boundary, judged on the balance as
+  // it stands after this cycle's set start and layer end. A beat may still
+  // arrive under the ready already given; where it would complete a batch and,
+  // carrying s_lat_tlast, end the layer at a boundary, the ready closes before
+  // it, and opens again a cycle later if the beat did not end the layer.
+  assign layer_boundary      = layer_end_next & (fill_count_next == 8'd0) & ~weights_ahead;
+  assign boundary_in_transit = ready & (fill_count_next == 8'd255) & (balance_next[2] | ~balance_next[1]);
 
-  assign ready_next = room & ~mbist_hold & ~(mbist_drain & layer_boundary);
+  assign ready_next = room & ~mbist_hold & ~(mbist_drain & (layer_boundary | boundary_in_transit));
 
   // --------------------------------------------------------------------------
   // Write stage

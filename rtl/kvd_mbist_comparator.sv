@@ -65,9 +65,11 @@ module kvd_mbist_comparator #(
     end
   end
 
-  // First failure
+  // First failure. The result is held data for the ring: only the start of a
+  // run clears it, not a core reset, which may come while the ring still takes
+  // the state as done.
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (clear) begin
       fail         <= 1'b0;
       fail_address <= 8'd0;
       fail_element <= 4'd0;

@@ -13,6 +13,7 @@ module kvd_mbist_controller (
   input  logic       latent_held,
   input  logic       weights_empty,
   input  logic       engine_busy,
+  input  logic       results_shown,
 
   // Mode
   output logic [1:0] mbist_state,
@@ -54,7 +55,10 @@ module kvd_mbist_controller (
   logic       phase;
   logic [2:0] flush;
 
-  assign drain_complete = latent_quiet & weight_quiet & ~latent_held & weights_empty & ~engine_busy;
+  // A run clears the results, so it starts only once the ring no longer takes
+  // the last run's results as done (results_shown, synchronized from ring_clk).
+  assign drain_complete = latent_quiet & weight_quiet & ~latent_held & weights_empty & ~engine_busy
+                        & ~results_shown;
   assign run_complete   = ~issuing & (flush == 3'd1);
 
   // Gray sequence off, drain, run, done
@@ -88,9 +92,12 @@ module kvd_mbist_controller (
 
   assign run_start = (state == STATE_DRAIN) & (state_next == STATE_RUN);
 
+  // The state crosses to ring_clk bit by bit, so the reset also steps in Gray
+  // code: run goes to drain at the first reset edge, and every state to off
+  // at the next.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state        <= STATE_OFF;
+      state        <= {1'b0, state[1] & state[0]};
       mbist_select <= 1'b0;
     end else begin
       state        <= state_next;
@@ -99,6 +106,22 @@ module kvd_mbist_controller (
   end
 
   assign mbist_state   = state;
+
+  // The ring takes the state bit by bit, so no edge, a reset edge included,
+  // changes both bits. The check starts two edges after the first reset,
+  // since a start from random register values means nothing before it. The
+  // flags feed no logic.
+  bit reset_seen = 1'b0;
+  bit gray_check = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    gray_check <= reset_seen;
+  end
+
+  assert property (@(posedge clk) disable iff (!gray_check) $countones(state ^ $past(state)) <= 1);
   assign mbist_drain   = state == STATE_DRAIN;
   assign mbist_hold    = state[1];
   assign mbist_running = state == STATE_RUN;

@@ -16,6 +16,9 @@ module kvd_ring_node (
   // Configuration
   output logic         mbist_enable,
 
+  // The capture has taken MBIST results as done up to the last ring_clk edge
+  output logic         results_shown,
+
   // Core status, synchronized here
   input  logic [1:0]   mbist_state,
   input  logic         idle,
@@ -77,8 +80,18 @@ module kvd_ring_node (
   logic                  results_visible;
   logic [CHAIN_BITS-1:0] image;
 
-  // Results are held data and are taken only while the synchronized state is done.
+  // Results are held data and are taken only while the synchronized state is
+  // done. The core starts no run, which clears them, until this qualifier has
+  // been seen low at a ring_clk edge.
   assign results_visible = state_sync == STATE_DONE;
+
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      results_shown <= 1'b0;
+    end else begin
+      results_shown <= results_visible;
+    end
+  end
 
   assign image = {
     results_visible ? mbist_result : 120'd0,

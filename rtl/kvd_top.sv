@@ -69,6 +69,15 @@ module kvd_top
     .q   (mbist_enable)
   );
 
+  logic ring_results_shown;
+  logic results_shown;
+
+  kvd_sync u_results_shown_sync (
+    .clk (clk),
+    .d   (ring_results_shown),
+    .q   (results_shown)
+  );
+
   // --------------------------------------------------------------------------
   // Ingress
   // --------------------------------------------------------------------------
@@ -207,6 +216,7 @@ module kvd_top
     .latent_held          (latent_held),
     .weights_empty        (weights_empty),
     .engine_busy          (engine_busy),
+    .results_shown        (results_shown),
     .mbist_state          (mbist_state),
     .mbist_select         (mbist_select),
     .mbist_drain          (mbist_drain),
@@ -924,6 +934,7 @@ module kvd_top
     .ring_in        (ring_in),
     .ring_out       (ring_out),
     .mbist_enable   (ring_mbist_enable),
+    .results_shown  (ring_results_shown),
     .mbist_state    (mbist_state),
     .idle           (idle),
     .weights_loaded (weights_full),

@@ -133,8 +133,8 @@ reason = "ring reset pin into its two-stage synchronizer u_ring_reset_sync (engi
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_node.mbist_enable", "u_mbist_controller.mbist_state", "idle", "u_weight_ingress.weights_full", "framing_error"]
-reason = "the configuration bit into the core, and the Gray-coded MBIST state, idle, weights_loaded and sticky framing_error into the ring, each through its own kvd_sync (engine specification, section 4.3)"
+from   = ["u_ring_node.mbist_enable", "u_ring_node.results_shown", "u_mbist_controller.mbist_state", "idle", "u_weight_ingress.weights_full", "framing_error"]
+reason = "the configuration bit and the ring's results-shown flag into the core, and the Gray-coded MBIST state, idle, weights_loaded and sticky framing_error into the ring, each through its own kvd_sync (engine specification, section 4.3)"
 
 [[crossing]]
 scheme = "qualified"

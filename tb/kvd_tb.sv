@@ -18,6 +18,7 @@ module kvd_tb;
   localparam int      BATCH_OUTPUTS   = 32;
   localparam int      TOKENS          = 8;
   localparam int      SEGMENTS        = 32;
+  localparam int      MBIST_CYCLES    = 14 * 256;
   localparam int      HANG_CYCLES     = 20000;
   localparam int      QUIET_CYCLES    = 600;
   localparam int      ERROR_LIMIT     = 10;
@@ -239,6 +240,29 @@ module kvd_tb;
     output_total = BATCH_OUTPUTS;
   endtask
 
+  // Two one-batch layers of the ties case. The second layer's weights are
+  // 2.0 (0x40), which doubles every sum exactly, so each result keeps its
+  // mantissa and gains one in the exponent.
+  task automatic load_tie_layers();
+    load_ties();
+    for (int index = 0; index < BATCH_BEATS; index++)
+      latent_beats[BATCH_BEATS + index] = latent_beats[index];
+    for (int index = 0; index < SET_BEATS; index++)
+      weight_beats[SET_BEATS + index] = {weight_beats[index][67:64], {8{8'h40}}};
+    for (int index = 0; index < BATCH_OUTPUTS; index++) begin
+      logic [131:0] beat = output_beats[index];
+      for (int field = 0; field < 8; field++)
+        if (beat[16 * field +: 16] != 0)
+          beat[16 * field + 7 +: 8] += 1;
+      output_beats[BATCH_OUTPUTS + index] = beat;
+    end
+
+    case_name    = "tie_layers";
+    weight_total = 2 * SET_BEATS;
+    latent_total = 2 * BATCH_BEATS;
+    output_total = 2 * BATCH_OUTPUTS;
+  endtask
+
   // ==========================================================================
   // Stream sources
   // ==========================================================================
@@ -258,6 +282,10 @@ module kvd_tb;
   int     weight_gap_pct          = 0;
   longint weight_second_set_cycle = -1;
 
+  // Beat counts at which a draining stream must stay closed, -1 for none
+  int     latent_stop             = -1;
+  int     weight_stop             = -1;
+
   longint last_transfer_cycle     = 0;
 
   // Edges that bound the compute phase of a case
@@ -267,6 +295,8 @@ module kvd_tb;
 
   always @(posedge clk) begin
     if (s_lat_tvalid && s_lat_tready) begin
+      if (latent_stop >= 0 && latent_sent >= latent_stop)
+        fail($sformatf("s_lat accepted beat %0d while MBIST drains, after the last beat of the layer", latent_sent));
       if (s_lat_tlast && latent_layer_end_cycle < 0)
         latent_layer_end_cycle = cycle;
       latent_sent++;
@@ -291,6 +321,8 @@ module kvd_tb;
 
   always @(posedge clk) begin
     if (s_wgt_tvalid && s_wgt_tready) begin
+      if (weight_stop >= 0 && weight_sent >= weight_stop)
+        fail($sformatf("s_wgt accepted beat %0d while MBIST drains, after the set of the last layer", weight_sent));
       if (weight_sent == SET_BEATS && weight_second_set_cycle < 0)
         weight_second_set_cycle = cycle;
       weight_sent++;
@@ -471,7 +503,9 @@ module kvd_tb;
   // edge. A beat taken on that edge is discarded, and the sources rewind
   // after it.
 
-  task automatic core_reset(int length);
+  // With MBIST requested the streams' first cycle after the reset is not
+  // defined, so request_set leaves it unchecked.
+  task automatic core_reset(int length, bit request_set = 0);
     @(negedge clk);
     rst_n = 0;
     pin_cycle = cycle;
@@ -486,7 +520,7 @@ module kvd_tb;
     repeat (3) @(posedge clk);
     @(negedge clk);
     core_quiet   = 0;
-    expect_ready = 1;
+    expect_ready = !request_set;
     last_transfer_cycle = cycle;
   endtask
 
@@ -658,6 +692,8 @@ module kvd_tb;
     ring_load(write);
     @(negedge ring_clk);
     expect_closed = 0;
+    latent_stop   = -1;
+    weight_stop   = -1;
     ring_update   = 1;
     ring_rest();
     remove_faults();
@@ -673,6 +709,67 @@ module kvd_tb;
     expect_closed = 1;
     wait_mbist_done();
     leave_mbist();
+  endtask
+
+  // Pull rst_n alone in MBIST run or done and capture the status back to
+  // back, the first capture in ring cycle delay after the pin falls. Every
+  // capture that reads done must hold the results of a finished run. The
+  // request either stays set, so MBIST must run again and end in done, or
+  // is cleared in the first ring cycle, so MBIST must end off.
+  task automatic reset_in_mbist(string what, int delay, bit withdraw);
+    ring_image_t expected = done_image();
+    ring_image_t image;
+    logic [1:0]  state;
+    bit          unused;
+    bit          ran      = 0;
+    bit          finished = 0;
+    longint      start;
+
+    if (withdraw) begin
+      ring_load('0);
+      expected[BIT_ENABLE] = 0;
+    end
+    expect_closed = 0;
+
+    @(posedge ring_clk);
+    start = cycle;
+    fork
+      core_reset(10, 1);
+      begin
+        if (withdraw)
+          ring_step(0, 0, 1, 0, unused);
+        repeat (delay) ring_rest();
+
+        for (int read = 0; read < 12 && !finished; read++) begin
+          read_status(image);
+          state = image[BIT_STATE +: 2];
+          if (state == STATE_DONE) begin
+            image[BIT_IDLE] = 0;
+            expect_image($sformatf("%s, delay %0d, capture %0d reads done", what, delay, read), image, expected);
+            if (ran && cycle - start < MBIST_CYCLES)
+              fail($sformatf("%s, delay %0d: done read %0d cycles after the core reset, a run takes at least %0d",
+                             what, delay, cycle - start, MBIST_CYCLES));
+            finished = ran;
+          end else begin
+            if (image[RING_BITS-1:BIT_FAIL] != 0)
+              fail($sformatf("%s, delay %0d, capture %0d: results %h read in state %b, must read as zero",
+                             what, delay, read, image[RING_BITS-1:BIT_FAIL], state));
+            if (state == STATE_RUN) begin
+              ran           = 1;
+              expect_closed = 1;
+            end
+            if (withdraw && state == STATE_OFF)
+              finished = 1;
+          end
+        end
+      end
+    join
+
+    if (!finished)
+      fail($sformatf("%s, delay %0d: MBIST did not end %s after the core reset", what, delay,
+                     withdraw ? "off" : "done"));
+    if (withdraw && ran)
+      fail($sformatf("%s, delay %0d: MBIST ran again with the request cleared", what, delay));
   endtask
 
   // ==========================================================================
@@ -762,6 +859,13 @@ module kvd_tb;
 
     // MBIST leaves a layer boundary too
     request_at_boundary("core_reset: request after MBIST");
+
+    // A core reset in MBIST run restarts it, since the request stays set
+    set_enable(1);
+    settled_status(seen);
+    expect_image("core_reset: MBIST running", seen, status_image(1, STATE_RUN, seen[BIT_IDLE], 0, 0));
+    reset_in_mbist("core_reset: reset in MBIST run", 0, 0);
+    leave_mbist();
     run_case("basic", 0, 0);
   endtask
 
@@ -811,11 +915,39 @@ module kvd_tb;
     complete_case();
     read_status(seen);
     expect_image("mbist_pass: after the layer", seen, status_image(0, STATE_OFF, 1, 0, 0));
+
+    // Requested with a weight set loaded and no latents, so the drain waits
+    // for that layer. Its single batch is followed by the next layer without
+    // a gap, and s_lat must close right after the batch's tlast beat.
+    load_tie_layers();
+    restart_case();
+    open_sources(0, SET_BEATS);
+    wait_weights(SET_BEATS);
+    set_enable(1);
+    settled_status(seen);
+    expect_image("mbist_pass: request with a weight set and no latents", seen, status_image(1, STATE_DRAIN, 1, 1, 0));
+    @(negedge clk);
+    if (!s_lat_tready || s_wgt_tready)
+      fail($sformatf("mbist_pass: draining with a weight set and no latents: s_lat_tready %b s_wgt_tready %b, expected 1 and 0",
+                     s_lat_tready, s_wgt_tready));
+
+    latent_stop = BATCH_BEATS;
+    weight_stop = SET_BEATS;
+    open_sources(latent_total, weight_total);
+    wait_outputs(BATCH_OUTPUTS);
+    @(negedge clk);
+    expect_closed = 1;
+    wait_mbist_done();
+
+    // The second layer runs on its own set once the request is cleared
+    leave_mbist();
+    complete_case();
   endtask
 
   // Requested at weight beat 1,000 with one full latent buffer
   task automatic test_mbist_fault();
-    int at_request;
+    int          at_request;
+    ring_image_t seen;
     load_case("basic");
     restart_case();
     fork
@@ -840,6 +972,39 @@ module kvd_tb;
     wait_mbist_done();
     wait_cycles(100);
     leave_mbist();
+    run_case("basic", 0, 0);
+
+    // Core reset in MBIST done with failures, swept over the first ring
+    // cycles after rst_n falls. The sources stay shut, because a core reset
+    // rewinds them, so the faults are armed at once.
+    open_sources(0, 0);
+    plant_fault(1, 8'h47, 77, 0);
+    plant_fault(6, 8'hB2, 12, 1);
+    fault_armed      = 1;
+    arm_fault_at_end = 0;
+    set_enable(1);
+    settled_status(seen);
+    expect_image("mbist_fault: request with nothing accepted", seen, status_image(1, STATE_RUN, seen[BIT_IDLE], 0, 0));
+    @(negedge clk);
+    expect_closed = 1;
+    wait_mbist_done();
+    for (int delay = 0; delay < 6; delay++)
+      reset_in_mbist("mbist_fault: reset in done", delay, 0);
+
+    // Request cleared with the reset
+    for (int delay = 0; delay < 3; delay++) begin
+      if (delay > 0) begin
+        set_enable(1);
+        settled_status(seen);
+        @(negedge clk);
+        expect_closed = 1;
+        wait_mbist_done();
+      end
+      reset_in_mbist("mbist_fault: reset in done, request cleared", delay, 1);
+    end
+
+    expect_closed = 0;
+    remove_faults();
     run_case("basic", 0, 0);
   endtask
 
@@ -901,6 +1066,31 @@ module kvd_tb;
     expect_closed = 1;
     wait_mbist_done();
     leave_mbist();
+
+    // Requested while a one-batch layer waits for its weight set. The set's
+    // load must not reopen s_lat, although the next layer is offered all
+    // along, since the waiting batch already ends the layer.
+    load_tie_layers();
+    restart_case();
+    open_sources(BATCH_BEATS, 0);
+    wait_latents(BATCH_BEATS);
+    set_enable(1);
+    settled_status(seen);
+    expect_image("mbist_layer: request with a batch waiting for its set", seen, status_image(1, STATE_DRAIN, 0, 0, 0));
+    @(negedge clk);
+    if (s_lat_tready || !s_wgt_tready)
+      fail($sformatf("mbist_layer: draining with a batch waiting for its set: s_lat_tready %b s_wgt_tready %b, expected 0 and 1",
+                     s_lat_tready, s_wgt_tready));
+
+    latent_stop = BATCH_BEATS;
+    weight_stop = SET_BEATS;
+    open_sources(latent_total, weight_total);
+    wait_outputs(BATCH_OUTPUTS);
+    @(negedge clk);
+    expect_closed = 1;
+    wait_mbist_done();
+    leave_mbist();
+    complete_case();
   endtask
 
   task automatic test_special();

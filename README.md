@@ -155,13 +155,18 @@ output ports, both in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 93714b0, its last change. The full sign-off
-runs of both levels (`tile-so3`, `top-so1`, and since then `tile-so4`,
-`top-so5`) called for no RTL change: their misses lay in the layout, and the two equivalence items on the tiles' scan
-inputs were a configuration matter (the scan inputs act only while
-`scan_en` is 1). A later RTL change needs a reason from a report, a review
-or a failing test, named in its commit. Coverage (100% of lines and
-branches, bar 90%) is measured in CI by `.ci/run`.
+The RTL was frozen at commit 93714b0. The full sign-off runs of both levels
+(`tile-so3`, `top-so1`, and since then `tile-so4`, `top-so5`) called for no
+RTL change: their misses lay in the layout, and the two equivalence items
+on the tiles' scan inputs were a configuration matter (the scan inputs act
+only while `scan_en` is 1). The top's own logic has changed once since, to
+mend three MBIST faults that failing bench runs showed: the drain took one
+latent beat after a layer's last beat, a weight set that started for a layer
+already in reopened `s_lat`, and a core reset in MBIST run or done could let
+the ring read done with cleared results. The tile's RTL is unchanged. A
+later RTL change needs a reason from a report, a review or a failing test,
+named in its commit. Coverage (100% of lines and branches, bar 90%) is
+measured in CI by `.ci/run`.
 
 ## Documents
 
