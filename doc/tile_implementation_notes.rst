@@ -419,11 +419,14 @@ nothing. Filler and decap cells of the kit fill every row after detailed
 routing. Decap insertion before detailed routing was not needed, since
 the static drop has margin (section 3.3) and decap does not change it.
 
-Detailed routing runs on four threads (``flow/tile/pre_route.tcl``). On
-six it grew past 22 GB in its stubborn-tile passes, which is more than one
-process may take on the shared machine, and was stopped. On four it took
-96 minutes and peaked at 21.9 GB. The following table gives the routed
-tile of run ``tile-r2``.
+Detailed routing runs on eight threads (``flow/tile/pre_route.tcl``),
+because the tile routes alone in ``make signoff`` while the top waits for
+its views. An earlier tile grew past 22 GB on six threads in its
+stubborn-tile passes, when other runs shared the machine, so routing ran on
+four until the present flow: 96 minutes and 21.9 GB at the peak in run
+``tile-r2``, and 2 h 27 min and 15.1 GB on the slower machine of record
+``make_signoff_2``. The following table gives the routed tile of run
+``tile-r2``.
 
 =======================================  ==================
 Figure                                   Value

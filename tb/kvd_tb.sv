@@ -524,6 +524,23 @@ module kvd_tb;
     last_transfer_cycle = cycle;
   endtask
 
+  // A pulse sampled low at one or two edges resets the core at that many
+  // edges, starting with the third edge after the pin falls.
+  task automatic core_pulse(int low_edges);
+    @(negedge clk);
+    rst_n = 0;
+    pin_cycle = cycle;
+    repeat (low_edges) @(negedge clk);
+    rst_n = 1;
+    repeat (3 - low_edges) @(negedge clk);
+    core_quiet = 1;
+    restart_case();
+
+    repeat (low_edges) @(negedge clk);
+    core_quiet = 0;
+    last_transfer_cycle = cycle;
+  endtask
+
   task automatic ring_reset_with_strobes(int length);
     @(negedge ring_clk);
     ring_rst_n = 0;
@@ -712,11 +729,12 @@ module kvd_tb;
   endtask
 
   // Pull rst_n alone in MBIST run or done and capture the status back to
-  // back, the first capture in ring cycle delay after the pin falls. Every
+  // back, the first capture in ring cycle delay after the pin falls. The pin
+  // is sampled low at low_edges clk edges, 13 being core_reset(10). Every
   // capture that reads done must hold the results of a finished run. The
   // request either stays set, so MBIST must run again and end in done, or
   // is cleared in the first ring cycle, so MBIST must end off.
-  task automatic reset_in_mbist(string what, int delay, bit withdraw);
+  task automatic reset_in_mbist(string what, int delay, bit withdraw, int low_edges = 13);
     ring_image_t expected = done_image();
     ring_image_t image;
     logic [1:0]  state;
@@ -734,7 +752,10 @@ module kvd_tb;
     @(posedge ring_clk);
     start = cycle;
     fork
-      core_reset(10, 1);
+      if (low_edges < 3)
+        core_pulse(low_edges);
+      else
+        core_reset(low_edges - 3, 1);
       begin
         if (withdraw)
           ring_step(0, 0, 1, 0, unused);
@@ -990,6 +1011,13 @@ module kvd_tb;
     wait_mbist_done();
     for (int delay = 0; delay < 6; delay++)
       reset_in_mbist("mbist_fault: reset in done", delay, 0);
+
+    // Short pulses in done. Without the wait for results_shown the new run
+    // would clear the results about ten clk cycles after the pin falls, while
+    // the ring still reads done at the first two ring_clk edges after it.
+    for (int low_edges = 1; low_edges <= 2; low_edges++)
+      for (int delay = 0; delay < 2; delay++)
+        reset_in_mbist($sformatf("mbist_fault: %0d-edge reset in done", low_edges), delay, 0, low_edges);
 
     // Request cleared with the reset
     for (int delay = 0; delay < 3; delay++) begin
