@@ -10,18 +10,21 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set input $::env(ECO_INPUT)
 read_db $input
 
-set ::clock_tree_built 1
-read_sdc $::env(KVD_FLOW_SDC)
-set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
-
 source $::env(KVD_ROOT)/flow/common/eco_round.tcl
 
 # ----------------------------------------------------------------------------
-# Parasitics
+# Parasitics and constraints
 # ----------------------------------------------------------------------------
 
+# The SDC puts each port delay on the register nearest the mean clock
+# arrival, so it is read after the extracted parasitics, as in sign-off, and
+# the port paths are repaired against the same register.
 ::kvd_eco::read_parasitics $input $::env(ECO_SIGNOFF) 980
+
+set ::clock_tree_built 1
+read_sdc $::env(KVD_FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Tile clock balance

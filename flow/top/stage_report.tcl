@@ -15,10 +15,6 @@ foreach corner {slow fast} {
 }
 read_db $::env(KVD_DB)
 
-set ::clock_tree_built 1
-read_sdc $::env(KVD_ROOT)/constraints/kvd_top_$mode.sdc
-set_propagated_clock [all_clocks]
-
 # Parasitics
 source $::env(LAYER_PARASITICS_FILE)
 set parasitics $::env(KVD_PARASITICS)
@@ -29,6 +25,15 @@ if {$parasitics in {placement global_routing}} {
     read_spef -corner $corner $parasitics
   }
 }
+
+# The SDC puts each port delay on the register nearest the mean clock
+# arrival, so it is read after the parasitics, as in sign-off. Read before
+# them, the choice rests on the tree's cells alone: at the global route of
+# the MBIST mend it picked a register 24 ps early at FF, and the stream
+# inputs read 13 ps short of hold.
+set ::clock_tree_built 1
+read_sdc $::env(KVD_ROOT)/constraints/kvd_top_$mode.sdc
+set_propagated_clock [all_clocks]
 
 source $::env(KVD_ROOT)/flow/top/clock_taps.tcl
 set out [open $report w]
