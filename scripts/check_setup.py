@@ -40,17 +40,21 @@ def fresh_copy(work, paths):
             shutil.copy2(source, target)
 
 
+class FaultError(CheckError):
+    """A fault patch that is missing or does not apply."""
+
+
 def apply_fault(work, patch):
     # Paths in the patch start with a/ and b/, as in the repository.
     patch = patch.resolve()
     if not patch.is_file():
-        raise CheckError(f"fault patch {patch} not found")
+        raise FaultError(f"fault patch {patch} not found")
     require_tools("patch")
     result = subprocess.run(["patch", "-p1", "--batch", "--forward", "-d", str(work), "-i", str(patch)],
                             capture_output=True, text=True)
     print(result.stdout.rstrip())
     if result.returncode != 0:
-        raise CheckError(f"fault patch does not apply: {result.stderr.strip() or result.stdout.strip()}")
+        raise FaultError(f"fault patch does not apply: {result.stderr.strip() or result.stdout.strip()}")
 
 
 def run_logged(command, log, timeout, cwd=REPO_ROOT):

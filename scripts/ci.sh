@@ -54,8 +54,10 @@ signoff_step tile_function run signoff/kvd_tile.toml --only lock,design,bench --
 
 step xprop_check          python3 scripts/xprop_check.py
 step columns_check        python3 scripts/columns_check.py
-step xprop_check_faulted  bash -c '! python3 scripts/xprop_check.py --fault tests/cases/xprop_fault.patch'
-step columns_check_faulted bash -c '! python3 scripts/columns_check.py --fault tests/cases/columns_fault.patch'
+# A faulted check must fail on its fault (exit code 1); 2 means the fault
+# patch did not apply
+step xprop_check_faulted  bash -c 'python3 scripts/xprop_check.py --fault tests/cases/xprop_fault.patch; test $? -eq 1'
+step columns_check_faulted bash -c 'python3 scripts/columns_check.py --fault tests/cases/columns_fault.patch; test $? -eq 1'
 
 # ----------------------------------------------------------------------------
 # Flow through global placement, and early sign-off

@@ -96,6 +96,9 @@ def main():
         binary = build(work)
         for name in CASES:
             results[name] = run_case(work, binary, name)
+    except setup.FaultError as error:
+        print(f"columns_check: {error}")
+        return 2
     except CheckError as error:
         print(f"columns_check: {error}")
 

@@ -74,8 +74,13 @@ def main():
                         help="scratch folder, emptied first")
     arguments = parser.parse_args()
 
+    # A fault that cannot be planted exits with 2, so that a run meant to fail
+    # on the fault cannot pass without it.
     try:
         passed, detail = check(arguments)
+    except setup.FaultError as error:
+        print(f"xprop_check: FAIL, {error}")
+        return 2
     except CheckError as error:
         passed, detail = False, str(error)
     print(f"xprop_check: {'PASS' if passed else 'FAIL'}, {detail}")
