@@ -54,3 +54,7 @@ top-own3,kvd_top,own checks,33.0,0.0,9.1,,,,,c23bafb,"make own-signoff on tile-s
 tile_eco_t2,kvd_tile,eco,-25.7,,12.9,,,,,3a03344,"repair path of the tile ECO stage on the tile-so8 database with a 971 ps period, with estimate_parasitics -placement ahead of the repair (an experiment, not in the flow): placement estimates read setup -7.0 ps SS against -25.7 ps extracted, and setup repair still stops with RSZ-0074 on the same 56-pin net, since it builds its trees from the incremental global route; listed open in the tile notes"
 release-t1,kvd_tile,release,114.3,0.0,8.5,0,0,6244,47370,95ce41a,"signoff run signoff/kvd_tile.toml --release on the tile-so8 database: SIGNOFF PASS, 28 checks, record 17 of 17; not the release of record, which needs a one-command make signoff; record make_signoff_2"
 release-p1,kvd_top,release,31.6,0.0,3.6,0,0,3518,22476,95ce41a,"signoff run signoff/kvd_top.toml --release on the top-so8 database: SIGNOFF PASS, 30 checks, goals 2 of 2, record 18 of 18; not the release of record, which needs a one-command make signoff; record make_signoff_2"
+top-f1,kvd_top,function,,,,,,,,a3e0cd1,"signoff run signoff/kvd_top.toml --only lock,design,bench,mutants,coverage -j 5 on the mended RTL: bench 16 of 16 (12 runs), coverage 3 of 3, mutants 29 of 30 and 20 of 20 (survivor: the clock-gate inversion); the run before the bench's one- and two-edge resets in done (at 2db4037) left mutant 27 (results_shown synchronizer stuck at 0) surviving; record mbist_mend_1"
+tile-so9,kvd_tile,signoff,114.3,0.0,8.5,0,0,6244,47370,374719d,"make tile-views with detailed routing on 8 threads (1 h 22 min, 16.6 GB peak; tile 1 h 55 min in all), then signoff run signoff/kvd_tile.toml -j 4 --record: SIGNOFF PASS, 27 checks, every figure equal to tile-so8's; mutants 14 and 98 survive; record mbist_mend_1"
+top_grt_m1,kvd_top,global route,124.0,0.0,-11.1,0,,,,44b5dbe,"mended top on tile-so9: gate stopped the stage at hold -8.3 ps SS (-13.1 ps FF) on stream inputs, with the port delays on a register chosen before the parasitics; with the SDC read after them -4.1 ps SS and -11.1 ps FF, setup +124.0 ps SS and +295.6 ps FF; 2,684 hold buffers; detailed routing without violation after its third pass; record mbist_mend_1"
+top-pre1,kvd_top,signoff (partial),,,,,,,,44b5dbe,"the top's configuration with its files pointed at the routed top before the ECO stage (a scratch copy, not committed), --only crossings,equiv,structure,rtl,lvs,gatesim,drc -j 3: structure 7, equiv 6, crossings 8, rtl 6, gatesim 24 and lvs 7 items pass; drc stopped after an hour to free the machine for the ECO stage; record mbist_mend_1"

@@ -1,0 +1,133 @@
+======================================================
+MBIST mend: tile rebuild, new top and top sign-off
+======================================================
+
+The top's own logic was mended in three places of its MBIST entry and
+result crossing (commit 2db4037, bench scenarios in 2db4037 and a3e0cd1).
+The tile's RTL is unchanged. This record gives the rebuild of both levels
+on a new machine of the same kind (15 cores of a 2.0 GHz AMD EPYC, 48 GB),
+with ``build/`` an empty link to a folder under ``/var/cache``: the tile by
+``make tile-views`` at commit 374719d, then the top by ``make top-eco`` at
+commit 44b5dbe, whose flow differs from 374719d in the top's stage report
+and ECO stage alone (section 3).
+
+1 RTL and bench
+===============
+
+The bench scenarios were written from the specification's rules and run
+against the RTL before and after the mend (``signoff run
+signoff/kvd_top.toml --only lock,design,bench``). Before the mend:
+
+.. code-block:: text
+
+   mbist_pass   s_lat accepted beat 256 while MBIST drains, after the last beat of the layer
+   mbist_layer  s_lat accepted beat 256 while MBIST drains, after the last beat of the layer
+   mbist_fault  reset in done, delay 0, capture 0 reads done: ring image ...0005,
+                expected ...9470001085 (enable 1 state 10 ... fail 0000000000)
+
+The reset in MBIST run (``core_reset``) shows at no port in zero-delay
+simulation. It fails on the RTL before the mend only with the new
+controller's Gray-code assertion added to it (``Assertion failed in
+kvd_tb.dut.u_mbist_controller``). After the mend all 12 runs pass, in
+17.8 s of simulation. The first mutant draw on the mended RTL left the
+core's wait for ``results_shown`` uncaught (mutant 27, the synchronizer's
+first stage stuck at 0), because the scenario's ten-cycle reset started
+the new run after the last capture that reads done. One- and two-edge
+resets in done now catch it, and the draw leaves one survivor in 30 (the
+clock-gate inversion that has always survived) and none in 20.
+
+``xprop_check`` passes (0 of 4,120 core and 0 of 456 ring samples
+unknown). Its faulted run had passed in CI only because the fault patch no
+longer applied to the mended controller. The patch now leaves out the new
+state reset (913 of 4,120 core samples unknown, exit 1), and a patch that
+does not apply exits with 2, which the CI step does not take as a pass.
+
+2 Tile
+======
+
+Detailed routing now runs on eight threads, since the tile routes alone
+in ``make signoff``. The stage took 1 h 22 min with a peak of 16.6 GB,
+against 2 h 27 min and 15.1 GB on four threads in ``make_signoff_2``, and
+the whole tile took 1 h 55 min from synthesis to its views (19:39 to
+21:34 UTC). ``signoff run signoff/kvd_tile.toml -j 4 --record`` (run
+``tile-so9``) says **SIGNOFF PASS** with 27 checks, and every figure equals
+``tile-so8``'s: setup +114.3 ps at SS, hold +8.5 ps at FF, 25.849 mW,
+6,243.7 um2 of cells, 21,864 timed endpoints. Mutants 14 and 98 survive, as
+before.
+
+3 Top global route
+==================
+
+Synthesis gives 17,554 cells (60,825 um2 with the macros). Chain 16 now
+holds 150 ``ring_clk`` flip-flops, one more than before (``results_shown``).
+The global route stage stopped at its gate:
+
+.. code-block:: text
+
+   FAIL 5_1_grt func: hold slack -8.257061734038267 ps at slow is below -5 ps
+
+The worst hold paths ran from the stream inputs into the latent ingress's
+boundary registers. The SDC puts each port delay on the register nearest
+the mean clock arrival, and the stage report read the SDC before its
+parasitics, so the choice rested on the clock tree's cells alone. It took
+``u_wgt_mbist_cmp_0/compare_pattern[0]``, whose clock arrives at 319.3 ps at
+FF against a mean of 343.3 ps, and ``s_lat_tdata[17]`` read -13.1 ps. Read
+after the parasitics, as in sign-off, the choice moves to
+``u_latent_ingress/beat_data[7]`` (321.3 ps) and the worst hold is -4.1 ps at
+SS and -11.1 ps at FF, all of it at the stream inputs, whose capture
+registers hang on leaves up to 49 ps later than the reference.
+
+The stage report and the ECO stage now read the SDC after the parasitics,
+so that the ECO repairs the port paths against the register that sign-off
+takes. The gate holds hold at global route to 15 ps, since the ECO stage
+repairs the stream inputs' hold from extraction. The post-CTS and
+global-route repairs of the flow still read the SDC first; they met their
+own 15 ps margin.
+
+=====================  =============  ==============  =============  ==============
+Stage, func            setup SS (ps)  setup FF (ps)   hold SS (ps)   hold FF (ps)
+=====================  =============  ==============  =============  ==============
+global route, before   +128.4         +298.1          -8.3           -13.1
+global route, after    +124.0         +295.6          -4.1           -11.1
+make_signoff_2         +72.6          +279.8          +15.4          +14.8
+=====================  =============  ==============  =============  ==============
+
+Detailed routing ended with no violation after its third pass (22:29 to
+23:21 UTC), and the final stage wrote the GDS at 23:28.
+
+4 Top ECO stage
+===============
+
+The ECO stage (``make top-eco``, 12 threads) started at 23:29 UTC from the
+routed top. With the SDC read after the extracted parasitics, its first
+reading and its first round were:
+
+.. code-block:: text
+
+   [INFO FLW-0985] ECO: 1 BUFx4 ahead of the tile trunk (stage 26.5 ps slow, 14.8 ps fast)
+   eco before slow setup    138.8 ps  hold    -17.1 ps
+   eco before fast setup    303.1 ps  hold    -18.2 ps
+   eco before slew violations 4, capacitance violations 0
+   [INFO RSZ-0032] Inserted 936 hold buffers.
+   [INFO FLW-0982] ECO round 1: 1814 nets to route again
+   eco round1 slow setup     12.5 ps  hold     23.6 ps
+   eco round1 fast setup    206.5 ps  hold      7.8 ps
+   eco round1 slew violations 11, capacitance violations 0
+   [INFO FLW-0989] ECO round 2: 12 port nets within 10.0 ps of the slew limit get a repeater at the spine edge
+   [INFO RSZ-0032] Inserted 27 hold buffers.
+   [INFO FLW-0982] ECO round 2: 74 nets to route again
+
+Eleven stream inputs were over the 320 ps slew limit after the first
+round, each at a hold buffer that the round had put at its port, and
+round 2 gave twelve of them a repeater at the spine edge. The setup margin
+at SS fell from +138.8 ps to +12.5 ps in the first round, which sign-off
+must confirm. The second round's detailed routing of its 74 nets took
+more than 35 minutes, and the stage had not ended when this record was
+written.
+
+5 Not run
+=========
+
+``signoff run signoff/kvd_top.toml`` has not run on the mended top, nor
+``make own-signoff``, the top scan simulations, ``make views`` or ``make
+deliverables``. The release bars have not run on it either.

@@ -12,28 +12,27 @@ eight times.
 
 *The routed top: eight tiles, the SRAM spine between them.*
 
-The design of this checkout says SIGNOFF PASS at both levels:
-`signoff run signoff/kvd_tile.toml` in run `tile-so8` (27 checks) and
-`signoff run signoff/kvd_top.toml` in run `top-so8` (29 checks). Both
-databases come from this checkout's flow, built in stages rather than by
-one command: the run of `make signoff` of commit 8fa120f built the tile and
-the top up to the top's routed database, and the top's ECO stage of commit
-c23bafb, whose flow before the ECO stages is the same, ran on that routed
-top (record `runs/make_signoff_2.rst`). The project's own scripts pass on
-the same data but one: the power virus reaches 1.354 times the sustained
-workload's standard-cell power, against at least 1.4 (run `top-own3`). The
-design is therefore **not signed off** as a whole on that item, which
-stands in `signoff/pending` with its figure and cause. `signoff run
---release` on the same data says SIGNOFF PASS at both levels (tile 28
-checks, top 30, the outline goals and the record among them; see "Release
-1.0" below). The following table gives each target against
-its latest measured figure and the run that made it.
+The tile of this checkout says SIGNOFF PASS: `signoff run
+signoff/kvd_tile.toml` in run `tile-so9` (27 checks), built by `make
+tile-views` at commit 374719d, with every figure equal to `tile-so8`'s. The
+top's own logic has since been mended in its MBIST entry and result
+crossing (see "RTL freeze"), and the mended top has been built by `make
+top-eco` on that tile (record `runs/mbist_mend_1.rst`), but **it has not
+yet been signed off**: `signoff run signoff/kvd_top.toml` has not run on it,
+nor have the project's own scripts that read the top. The top's figures in
+the table below, from runs `top-so8`, `top-own3` and `top_eco_p2`, are
+therefore those of the top before the mend (record
+`runs/make_signoff_2.rst`), which said SIGNOFF PASS with 29 checks and
+passed the own scripts but the power ratio (1.354 against at least 1.4,
+listed in `signoff/pending`). The design is **not signed off**. The
+following table gives each target against its latest measured figure and
+the run that made it.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.111 ns, no negative slack in any mode | tile: setup +114.3 ps SS, hold +8.5 ps FF, shift +6,455.5 ps (sign-off, pass); top: setup +31.6 ps SS and hold +3.6 ps FF, both on stream-input port paths, shift +5,283.6 ps, over every mode and corner (sign-off, pass) | `tile-so8`, `top-so8` |
+| Core clock, SS 0.63 V 100 C | 1.111 ns, no negative slack in any mode | tile: setup +114.3 ps SS, hold +8.5 ps FF, shift +6,455.5 ps (sign-off, pass); top before the mend: setup +31.6 ps SS and hold +3.6 ps FF, both on stream-input port paths, shift +5,283.6 ps, over every mode and corner (sign-off, pass) | `tile-so9`, `top-so8` |
 | Flat timing across both levels | no negative slack, func, mbist and shift at SS and FF | setup +33.0 ps SS, hold +9.1 ps SS and +10.4 ps FF in every mode, both netlists with each tile's parasitics by its instance path (18 items pass) | `scripts/flat_timing.py` on `top-so8`, `tile-so8` (run `top-own3`) |
-| Tile clock insertion | reported for the top's balance | 246.0 ps mean at SS, 149.2 ps at FF | `tile-so8` |
+| Tile clock insertion | reported for the top's balance | 246.0 ps mean at SS, 149.2 ps at FF | `tile-so8`, equal in `tile-so9` |
 | SRAM clock lead | about 40 ps ahead of the launching registers at every corner | 26.7 to 64.2 ps at FF, 34.9 to 99.0 ps at SS; 19 of 868 SRAM input pins behind 30 hold cells | `top_eco_p2` |
 | Throughput | one batch every 256 cycles | 256 cycles between `m_out_tlast` beats (sign-off goal, pass) | `top-so8` |
 | Broadcast latency | at most 5 cycles from the SRAM read | 5: four spine flip-flops on every path from the SRAM outputs to the 183 input bits of each of the 8 tiles, then the tile's input register (34 items pass) | `scripts/broadcast_latency.py` on `top-so8` (run `top-own3`) |
@@ -48,10 +47,10 @@ its latest measured figure and the run that made it.
 | Clock slew | at most 60 ps at TT | tile 51.7 ps; top 58.3 ps (pass) | `tile-so8`, `top-so8` |
 | Signal slew | within the kit's limits | tile 276.3 ps, top 314.9 ps at worst, against 320 ps; every port behind a buffer of its own (pass) | `tile-so8`, `top-so8` |
 | Virus against workload power | at least 1.4 | 1.354: virus 228.6 mW against workload 168.8 mW of standard-cell power over the compute phase, top and 8 tiles (tile 1.354, top 1.359) (fail: with no data activity the tile draws 40.5% and the top 68.7% of its workload power, mostly clock buffers and flip-flop clock pins, measured on the design before the present clock trees; ceiling 2.682 with every data net switching, `make power-split`) | `scripts/power_ratio.py` on `tile-so8`, `top-so8` (run `top-own3`) |
-| MBIST | passes on the final netlist | passes: bench runs `mbist_pass`, `mbist_fault` and `mbist_layer` on the top's final netlist from four starts (gatesim 24 of 24) | `top-so8` |
+| MBIST | passes on the final netlist | passes: bench runs `mbist_pass`, `mbist_fault` and `mbist_layer` on the top's final netlist from four starts (gatesim 24 of 24); on the mended top's routed netlist before its ECO stage also 24 of 24 | `top-so8`, `top-pre1` |
 | Scan | every chain shifts on the final netlist | tile: 2 chains (2,734 and 2,733 flops); top: 17 chains, 49,915 scan flops, each pattern out after as many cycles as the chain has flops (longest 3,111), on the final netlists (pass; with one scan input tied low it fails on that chain, as it must) | `scripts/scan_shift_sim.py`, `scripts/top_scan_shift_sim.py` on `tile-so8`, `top-so8` (run `top-own3`) |
 | Cells | tile 27,000, top 16,000, total 232,000 (estimates) | tile 47,370 routed; top 22,476 placed after the ECO stage (3,518.4 um2); engine 401,436 | `tile-so8`, `top-so8` |
-| Bench | every run passes | 12 of 12 (power virus of twelve batches); top mutants 29 of 30 and 20 of 20; tile mutants 29 of 30 and 19 of 20; coverage 100% of lines and branches | `top-so8`, `tile-so8` |
+| Bench | every run passes | on the mended RTL: 12 of 12 (power virus of twelve batches), top mutants 29 of 30 and 20 of 20, coverage 100% of lines and branches; tile mutants 29 of 30 and 19 of 20 | `top-f1`, `tile-so9` |
 
 `COLUMNS` is 3 because three columns come nearest the cell estimates
 (*Agrigento-KVD engine specification*, section 1.1), so the engine returns 24
@@ -90,17 +89,28 @@ signed off at both levels and replaces the one of commit 1b1c094 (runs
 `tile-so5`, `top-so6`, ratio 1.313).
 
 `make signoff` has not yet run as one command on this flow to both
-verdicts. On the machine of the last two runs every stage took about twice
-as long as before, and the one-command run needs about 9 h there, longer
-than the time a working session allows; its tile detailed route alone took
-2 h 27 min on 4 threads (record `runs/make_signoff_2.rst`). The last
-one-command run that reached both verdicts, of commit 16ba03d (record
-`runs/make_signoff_1.rst`, about 4 h 15 min), had the same flow before the
-ECO port repairs and failed the top's `electrical` check alone. Release
-1.0 waits for a one-command run of the release commit.
+verdicts. On the machine of the last three runs every stage takes about
+twice as long as on the machine of record `runs/make_signoff_1.rst`, and
+the one-command run of commit 8fa120f needed about 9 h there, longer than
+a working session allows (record `runs/make_signoff_2.rst`). The tile's
+detailed routing now runs on eight threads, which brought the tile from
+about 3 h to 1 h 55 min (record `runs/mbist_mend_1.rst`). Release 1.0
+waits for a one-command run of the release commit.
+
+The mended top has been built through its ECO stage but not yet signed
+off (record `runs/mbist_mend_1.rst`). On its routed database before the
+ECO stage, `structure`, `equiv`, `crossings` (the new `results_shown`
+synchronizer among them), `rtl`, `gatesim` (24 of 24) and `lvs` pass (run
+`top-pre1`, the top's configuration with its files pointed at that
+database). Its global route showed that the stage report and the ECO stage
+had read the SDC before the parasitics, so that the port delays sat on a
+register chosen from the clock tree's cells alone. Both now read it after
+them, as sign-off does.
 
 Open besides, each in `signoff/pending` or the implementation notes with
 its figure:
+
+- The mended top's sign-off, its own scripts, views and deliverables.
 
 - The power ratio, 1.354 against at least 1.4.
 - The Liberty views' minimum clock-to-output at three output ports, 22.7 to
@@ -119,7 +129,8 @@ its figure:
   (`flow/common/eco_round.tcl`); given violations on the routed tile (a
   period 140 ps shorter), the tile's stage stops in setup repair with
   RSZ-0074, as a third round did at the top, so its repair path is open (it
-  has had nothing to repair in every run of the flow).
+  has had nothing to repair in every run of the flow). The tile's ECO stage
+  also still reads its SDC before the parasitics, unlike the top's.
 
 ## Hand-off views and deliverables
 
@@ -129,7 +140,7 @@ its figure:
 | `make check-views` | console | the views read in OpenSTA and OpenROAD, and seven port paths of the top's Liberty against its netlist with parasitics: 13 items pass on the `top-so8` and `tile-so8` data, 3 fail (minimum clock-to-output 22.7 to 26.1 ps long) |
 | `make deliverables` | `build/deliverables/` | both signed-off databases, the virus activity of both levels, the IR voltage files with the worst points and the drop at every tile placement, and the MBIST runs `mbist_pass`, `mbist_fault` and `mbist_layer` of the gate-level simulation on the top's final netlist (each must print BENCH PASS) |
 
-On the `top-so8` and `tile-so8` data `make views` builds both levels' views,
+On the `top-so8` and `tile-so8` data, before the MBIST mend, `make views` built both levels' views,
 and the deliverables hold twelve MBIST logs that pass, with the drop at
 every tile placement at most 1.34% on VDD and 1.10% on VSS at 1.25 x virus
 (`build/deliverables/ir/tile_placements.txt`). The chip team's notes are
@@ -142,7 +153,8 @@ bar is a one-command `make signoff` from a clean checkout of the release
 commit, with `signoff run --release` at both levels, and the one-command
 run does not fit in a working session on the present machine (section
 "Closed and open"). The release bars were run on the staged databases of
-this design (record `runs/make_signoff_2.rst`, section 6):
+the design before the MBIST mend (record `runs/make_signoff_2.rst`,
+section 6):
 
 | Run | Command | Verdict |
 |---|---|---|
