@@ -195,7 +195,7 @@ each passes a synchronizer.
 The engine has 17 scan chains of scan flip-flops, which invert from stage to
 stage (ASAP7's scan flip-flop has only an inverted output). Chains 0 to 15
 each pass through one tile chain and a share of the top's ``clk``
-flip-flops, 3,111 flip-flops at most. Chain 16 holds the 149
+flip-flops, 3,111 flip-flops at most. Chain 16 holds the 150
 ``ring_clk`` flip-flops. Shift runs with ``test_mode`` = 1 and ``scan_en`` =
 1 at up to 100 MHz, both clocks pulsed. A pattern loaded on ``scan_in[c]``
 leaves ``scan_out[c]`` after as many cycles as the chain has flip-flops,
