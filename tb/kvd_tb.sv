@@ -728,6 +728,21 @@ module kvd_tb;
     leave_mbist();
   endtask
 
+  // Both tie layers offered while MBIST drains: the first layer's results
+  // come out, no beat follows its last, MBIST runs, and the second layer
+  // runs on its own set once the request is cleared
+  task automatic drain_tie_layers();
+    latent_stop = BATCH_BEATS;
+    weight_stop = SET_BEATS;
+    open_sources(latent_total, weight_total);
+    wait_outputs(BATCH_OUTPUTS);
+    @(negedge clk);
+    expect_closed = 1;
+    wait_mbist_done();
+    leave_mbist();
+    complete_case();
+  endtask
+
   // Pull rst_n alone in MBIST run or done and capture the status back to
   // back, the first capture in ring cycle delay after the pin falls. The pin
   // is sampled low at low_edges clk edges, 13 being core_reset(10). Every
@@ -952,17 +967,7 @@ module kvd_tb;
       fail($sformatf("mbist_pass: draining with a weight set and no latents: s_lat_tready %b s_wgt_tready %b, expected 1 and 0",
                      s_lat_tready, s_wgt_tready));
 
-    latent_stop = BATCH_BEATS;
-    weight_stop = SET_BEATS;
-    open_sources(latent_total, weight_total);
-    wait_outputs(BATCH_OUTPUTS);
-    @(negedge clk);
-    expect_closed = 1;
-    wait_mbist_done();
-
-    // The second layer runs on its own set once the request is cleared
-    leave_mbist();
-    complete_case();
+    drain_tie_layers();
   endtask
 
   // Requested at weight beat 1,000 with one full latent buffer
@@ -1110,15 +1115,7 @@ module kvd_tb;
       fail($sformatf("mbist_layer: draining with a batch waiting for its set: s_lat_tready %b s_wgt_tready %b, expected 0 and 1",
                      s_lat_tready, s_wgt_tready));
 
-    latent_stop = BATCH_BEATS;
-    weight_stop = SET_BEATS;
-    open_sources(latent_total, weight_total);
-    wait_outputs(BATCH_OUTPUTS);
-    @(negedge clk);
-    expect_closed = 1;
-    wait_mbist_done();
-    leave_mbist();
-    complete_case();
+    drain_tie_layers();
   endtask
 
   task automatic test_special();
