@@ -117,17 +117,57 @@ reading and its first round were:
    [INFO RSZ-0032] Inserted 27 hold buffers.
    [INFO FLW-0982] ECO round 2: 74 nets to route again
 
+Round 2 ended on its extraction with two slew violations left, which the
+swap step cured by moving one hold buffer to LVT:
+
+.. code-block:: text
+
+   eco round2 slow setup     49.8 ps  hold     23.7 ps
+   eco round2 fast setup    237.0 ps  hold      4.9 ps
+   eco round2 slew violations 2, capacitance violations 0
+   [WARNING FLW-0987] ECO: violations left on the extraction after 2 rounds
+   eco swap before fast setup    244.3 ps  hold     -1.1 ps
+   [INFO FLW-0992] ECO swap: 1 drivers of slew violations moved to LVT
+   eco swap after  slew violations 0
+
 Eleven stream inputs were over the 320 ps slew limit after the first
 round, each at a hold buffer that the round had put at its port, and
 round 2 gave twelve of them a repeater at the spine edge. The setup margin
-at SS fell from +138.8 ps to +12.5 ps in the first round, which sign-off
-must confirm. The second round's detailed routing of its 74 nets took
-more than 35 minutes, and the stage had not ended when this record was
-written.
+at SS fell from +138.8 ps to +12.5 ps in the first round and came back to
++49.8 ps in the second. The swap step still reads the SDC before the
+parasitics, and its view puts the worst hold at FF 6 ps lower than the
+rounds' (-1.1 ps against +4.9 ps), which shows how much the choice of the
+port delays' register moves the stream inputs' hold. The stage wrote
+``eco/6_final.odb`` at 01:04 UTC, 1 h 35 min after it started. The second
+round's detailed routing of 74 nets took 40 minutes, as long as the
+first round's 1,814.
 
-5 Not run
+5 Partial sign-off of the ECO database
+======================================
+
+``signoff run signoff/kvd_top.toml --only slack,electrical -j 8`` on the
+ECO stage's database with the views of ``tile-so9`` (run ``top-t1``)
+passes both checks, 54 and 19 items. The stage's own reports, which now
+read the SDC after the parasitics, agree to 0.4 ps.
+
+The following table compares them with the top before the mend.
+
+============  ==========  ==========  =============
+Figure        top-t1      ECO report  top-so8
+============  ==========  ==========  =============
+Setup, SS     +48.8 ps    +48.4 ps    +31.6 ps
+Hold, SS      +25.3 ps    +24.9 ps    +12.7 ps
+Hold, FF      +6.8 ps     +6.4 ps     +3.6 ps
+============  ==========  ==========  =============
+
+The worst setup path runs from ``s_lat_tdata[113]`` and the worst hold at
+FF from ``s_lat_tdata[91]``, both into the latent ingress's boundary
+registers.
+
+6 Not run
 =========
 
-``signoff run signoff/kvd_top.toml`` has not run on the mended top, nor
-``make own-signoff``, the top scan simulations, ``make views`` or ``make
-deliverables``. The release bars have not run on it either.
+The whole ``signoff run signoff/kvd_top.toml`` has not run on the mended
+top, so it has no verdict. Neither have ``make own-signoff``, the top scan
+simulations, ``make views``, ``make deliverables`` or the release bars. The
+ECO database is kept under the build folder of this run.

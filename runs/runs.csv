@@ -58,3 +58,5 @@ top-f1,kvd_top,function,,,,,,,,a3e0cd1,"signoff run signoff/kvd_top.toml --only 
 tile-so9,kvd_tile,signoff,114.3,0.0,8.5,0,0,6244,47370,374719d,"make tile-views with detailed routing on 8 threads (1 h 22 min, 16.6 GB peak; tile 1 h 55 min in all), then signoff run signoff/kvd_tile.toml -j 4 --record: SIGNOFF PASS, 27 checks, every figure equal to tile-so8's; mutants 14 and 98 survive; record mbist_mend_1"
 top_grt_m1,kvd_top,global route,124.0,0.0,-11.1,0,,,,44b5dbe,"mended top on tile-so9: gate stopped the stage at hold -8.3 ps SS (-13.1 ps FF) on stream inputs, with the port delays on a register chosen before the parasitics; with the SDC read after them -4.1 ps SS and -11.1 ps FF, setup +124.0 ps SS and +295.6 ps FF; 2,684 hold buffers; detailed routing without violation after its third pass; record mbist_mend_1"
 top-pre1,kvd_top,signoff (partial),,,,,,,,44b5dbe,"the top's configuration with its files pointed at the routed top before the ECO stage (a scratch copy, not committed), --only crossings,equiv,structure,rtl,lvs,gatesim,drc -j 3: structure 7, equiv 6, crossings 8, rtl 6, gatesim 24 and lvs 7 items pass; drc stopped after an hour to free the machine for the ECO stage; record mbist_mend_1"
+top_eco_p3,kvd_top,eco,48.4,0.0,6.4,0,,,,44b5dbe,"make top-eco on the mended top (top_grt_m1), 12 threads, 23:29 to 01:11 UTC: before setup +138.8 ps SS, hold -17.1 ps SS and -18.2 ps FF with the SDC read after the extraction; round 1 936 hold buffers and one repeater, 1,814 nets routed again (setup +12.5 ps SS, hold +7.8 ps FF, 11 stream inputs over the slew limit); round 2 12 repeaters and 27 hold buffers, 74 nets (setup +49.8 ps SS, hold +4.9 ps FF, 2 slew violations); swap 1 driver to LVT, 0 slew violations; eco_timing reports setup +48.4 ps SS, hold +24.9 ps SS and +6.4 ps FF; record mbist_mend_1"
+top-t1,kvd_top,signoff (partial),48.8,0.0,6.8,,,,,530008c,"signoff run signoff/kvd_top.toml --only slack,electrical -j 8 on top_eco_p3 with tile-so9: slack 54 of 54 and electrical 19 of 19 pass; setup +48.8 ps SS (s_lat_tdata[113]), hold +25.3 ps SS (s_wgt_tdata[53]) and +6.8 ps FF (s_lat_tdata[91]); not a verdict: the whole run has not been made; record mbist_mend_1"

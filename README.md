@@ -10,7 +10,7 @@ eight times.
 
 <img src="runs/kvd_top_layout.png" width="300" alt="Routed kvd_top, 300 x 450 um">
 
-*The routed top: eight tiles, the SRAM spine between them.*
+*The routed top after the MBIST mend (run `top_eco_p3`): eight tiles, the SRAM spine between them.*
 
 The tile of this checkout says SIGNOFF PASS: `signoff run
 signoff/kvd_tile.toml` in run `tile-so9` (27 checks), built by `make
@@ -18,8 +18,10 @@ tile-views` at commit 374719d, with every figure equal to `tile-so8`'s. The
 top's own logic has since been mended in its MBIST entry and result
 crossing (see "RTL freeze"), and the mended top has been built by `make
 top-eco` on that tile (record `runs/mbist_mend_1.rst`), but **it has not
-yet been signed off**: `signoff run signoff/kvd_top.toml` has not run on it,
-nor have the project's own scripts that read the top. The top's figures in
+yet been signed off**: the whole `signoff run signoff/kvd_top.toml` has not
+run on it, nor have the project's own scripts that read the top. Its
+`slack` and `electrical` checks pass (run `top-t1`: setup +48.8 ps at SS,
+hold +6.8 ps at FF, both at stream inputs). The top's figures in
 the table below, from runs `top-so8`, `top-own3` and `top_eco_p2`, are
 therefore those of the top before the mend (record
 `runs/make_signoff_2.rst`), which said SIGNOFF PASS with 29 checks and
@@ -98,8 +100,10 @@ about 3 h to 1 h 55 min (record `runs/mbist_mend_1.rst`). Release 1.0
 waits for a one-command run of the release commit.
 
 The mended top has been built through its ECO stage but not yet signed
-off (record `runs/mbist_mend_1.rst`). On its routed database before the
-ECO stage, `structure`, `equiv`, `crossings` (the new `results_shown`
+off (record `runs/mbist_mend_1.rst`). The ECO stage closed in two rounds
+and a swap (963 hold buffers, 13 repeaters), and sign-off's `slack` and
+`electrical` checks pass on its database (run `top-t1`). On its routed
+database before the ECO stage, `structure`, `equiv`, `crossings` (the new `results_shown`
 synchronizer among them), `rtl`, `gatesim` (24 of 24) and `lvs` pass (run
 `top-pre1`, the top's configuration with its files pointed at that
 database). Its global route showed that the stage report and the ECO stage
