@@ -70,11 +70,11 @@ has been done.
        a net are points on its own M9 straps inside its pads (section 8).
      - Top sign-off (grid, routing, ir) with generated sources, and the drop
        at every tile placement.
-     - passed (top sign-off ``ir`` on run ``top-so8``: 1.26% on VDD and
-       1.18% on VSS at the 648 bump points at 314.5 mW, share 1.6%; at
+     - passed (top sign-off ``ir`` on run ``top-so9``: 1.26% on VDD and
+       1.34% on VSS at the 648 bump points at 314.5 mW, share 1.6%; at
        every tile placement at most 1.34% on VDD and 1.10% on VSS at 1.25 x
-       virus power, ``scripts/ir_per_tile.py`` on runs ``top-so8`` and
-       ``tile-so8``, run ``top-own3``)
+       virus power, ``scripts/ir_per_tile.py`` on runs ``top-so9`` and
+       ``tile-so9``, run ``top-own4``)
    * - R7
      - A 375 um outline breaks the 50 um bump grid of abutted engines.
      - medium
@@ -87,20 +87,20 @@ has been done.
      - Macro clock pins on an early tap of the register tree (section 4.4).
      - Top sign-off hold at the fast corner in every mode, with the macro
        clock arrivals and hold-cell count in the run record.
-     - passed (run ``top-so8``: hold slack +3.6 ps over every mode and
-       corner, at FF on a stream-input port path, +12.7 ps at SS; on the
-       flow's extraction after the ECO stage, run ``top_eco_p2``, SRAM clock
-       pins 26.7 to 64.2 ps ahead of their launching registers at FF and
-       34.9 to 99.0 ps at SS, and 19 of the 868 SRAM input pins behind hold
-       buffers, 30 cells in all; flat across both levels +10.4 ps at FF and
-       +9.1 ps at SS, run ``top-own3``)
+     - passed (run ``top-so9``: hold slack +6.8 ps over every mode and
+       corner, at FF on a stream-input port path, +25.3 ps at SS; on the
+       flow's extraction after the ECO stage, run ``top_eco_p3``, SRAM clock
+       pins 21.0 to 58.4 ps ahead of their launching registers at FF and
+       33.4 to 78.6 ps at SS, and 64 of the 868 SRAM input pins behind hold
+       buffers, 73 cells in all; flat across both levels +1.1 ps at FF and
+       +24.3 ps at SS, run ``top-own4``)
    * - R9
      - A parameter override on the hardened tile fails the levels check.
      - low
      - ``COLUMNS`` is set in ``kvd_pkg``, and no tile instance overrides it.
      - Top sign-off, checks design and levels.
-     - passed (run ``top-so8``: design and levels, the tile's run
-       ``tile-so8`` saying PASS)
+     - passed (run ``top-so9``: design and levels, the tile's run
+       ``tile-so9`` saying PASS)
    * - R10
      - MBIST requested between layers while the other latent buffer holds the
        next layer's first batch: the drain closes ``s_wgt``, the batch waits
@@ -128,9 +128,9 @@ has been done.
      - Tile sign-off ``ir`` with those sources, and the drop at every tile
        placement.
      - passed (tile sign-off ``ir``, 0.147% on VDD and 0.116% on VSS at
-       25.849 mW against 0.8%, run ``tile-so8``; at every placement the
+       25.849 mW against 0.8%, run ``tile-so9``; at every placement the
        top's drop at the tile's pins plus the tile's own is at most 1.34% at
-       1.25 x virus power, run ``top-own3``)
+       1.25 x virus power, run ``top-own4``)
 
    * - R13
      - MBIST requested while a new layer's weight set loads and none of its

@@ -41,11 +41,10 @@ each arc starts at the pin, and no derate for on-chip variation, which the
 writer leaves out.
 
 The views and the figures of this document come from the signed-off
-databases of runs ``tile-so8`` and ``top-so8``. These were built in stages
-rather than by one command. The ``make signoff`` run of commit 8fa120f
-built both levels up to the top's routed database, and the top's ECO stage
-of commit c23bafb then ran on that routed top (run ``top_eco_p2``, run
-record ``make_signoff_2``).
+databases of runs ``tile-so9`` and ``top-so9``. These were built in stages
+rather than by one command: the tile by ``make tile-views`` at commit
+374719d, the top by ``make top-eco`` on that tile (run ``top_eco_p3``) and
+signed off at commit f567e2d (run record ``mbist_mend_1``).
 
 2 Bumps and abutment
 ====================
@@ -117,16 +116,16 @@ output of its west neighbour when engines abut in a row.
 at 10 ns on ``clk`` (``test_mode`` = 1, ``scan_en`` = 1). The engine's
 insertion delay from the ``clk`` pin to the registers of its own top level,
 which the chip's tree balances against, is the mean clock arrival that the
-top's sign-off measures (run ``top-so8``), and the tiles' registers lie
-within 43.7 ps of each other and of the top's at SS and within 47.3 ps at
-FF (flat analysis, run ``top-own3``). The following table gives it.
+top's sign-off measures (run ``top-so9``), and the tiles' registers lie
+within 61.4 ps of each other and of the top's at SS and within 60.8 ps at
+FF (flat analysis, run ``top-own4``). The following table gives it.
 
 ======  ==============  ==================
 Corner  ``clk`` mean    ``ring_clk`` mean
 ======  ==============  ==================
-SS      472.5 ps        170.9 ps
-TT      364.2 ps        134.1 ps
-FF      302.6 ps        114.0 ps
+SS      479.8 ps        162.6 ps
+TT      368.3 ps        128.5 ps
+FF      304.7 ps        110.1 ps
 ======  ==============  ==================
 
 The timing models carry the same latency in their arcs. Skew inside the
@@ -231,19 +230,19 @@ The engine's sign-off counts the static drop from the bumps to every cell,
 with each bump as a set of sources on its own M9 straps. The following table
 gives the engine's share at 1.25 times the power virus, the drop of the top
 and of the tile added at every one of the eight tile placements (run
-``top-own3``, on runs ``top-so8`` and ``tile-so8``).
+``top-own4``, on runs ``top-so9`` and ``tile-so9``).
 
 ======  ==========  ============================================
 Rail    Worst drop  Where
 ======  ==========  ============================================
 VDD     1.34%       ``u_tile_4``, top 6.47 mV and tile 1.03 mV
-VSS     1.10%       ``u_tile_0``, top 5.37 mV and tile 0.81 mV
+VSS     1.10%       ``u_tile_0``, top 5.38 mV and tile 0.81 mV
 ======  ==========  ============================================
 
 The limit of 3% a rail holds from the pads down, so the chip's grid and
 package must deliver the nominal 0.7 V at every pad, within their own budget
 outside the engine's. At the virus the engine draws 314.5 mW at TT (run
-``top-so8``), about 17 mA a bump on each net.
+``top-so9``), about 17 mA a bump on each net.
 
 10 Estimates and known misses
 =============================
@@ -257,11 +256,11 @@ The following items rest on estimates or stand open.
   flow's, so those checks are the kit's as installed.
 - The top's Liberty views give the minimum clock-to-output of three output
   ports (``m_out_tvalid``, ``m_out_tdata[17]`` and ``s_lat_tready``) 22.7 to
-  26.1 ps longer than the netlist does at SS (``make check-views`` on the
-  ``top-so8`` data), and they leave out on-chip variation, which the chip's
+  33.5 ps longer than the netlist does at SS (``make check-views`` on the
+  ``top-so9`` data), and they leave out on-chip variation, which the chip's
   flow applies. Their setup figures agree with the netlist.
 - The power virus draws 1.354 times the sustained workload's standard-cell
-  power, against at least 1.4 (run ``top-own3``). The design is not signed
+  power, against at least 1.4 (run ``top-own4``). The design is not signed
   off on that item.
 - Activity for power comes from zero-delay simulation, so glitch power is not
   counted.

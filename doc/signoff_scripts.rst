@@ -39,10 +39,11 @@ in OpenSTA and OpenROAD, checks that the top's netlist takes its SPEF with
 no unannotated driver, and compares seven port paths of the top's SS Liberty
 with the netlist and parasitics, within 1 ps. On the ``top-so6`` data it
 failed at first on the sign-off SPEF, whose divider the Verilog reader does
-not share (64,091 instances unannotated). On the ``top-so8`` data 13 items
+not share (64,091 instances unannotated). On the ``top-so9`` data 13 items
 pass and 3 fail, on three output ports (``m_out_tvalid``,
 ``m_out_tdata[17]`` and ``s_lat_tready``) whose minimum clock-to-output is
-22.7 to 26.1 ps longer in the SS Liberty than in the netlist. The setup
+22.7 to 33.5 ps longer in the SS Liberty than in the netlist (22.7 to 26.1
+ps on ``top-so8``). The setup
 figures agree.
 ``ir_excerpt.py`` gives the worst drop points of each level and rail for
 ``make deliverables``. ``power_split.py`` (``make power-split``) sums the
@@ -312,42 +313,49 @@ ran to its end, and each was seen failing on its kept bad input (``make
 test-own-signoff test-own-signoff-layout``). Every script but
 ``power_ratio.py`` passed there, and the power ratio was 1.313.
 
-The final data are now those of the sign-off runs ``tile-so8`` and
-``top-so8``, which both say SIGNOFF PASS. They were built in stages rather
-than by one command. The ``make signoff`` run of commit 8fa120f built both
-levels up to the top's routed database, and the top's ECO stage of commit
-c23bafb then ran on that routed top (run ``top_eco_p2``, run record
-``make_signoff_2``). On these data ``make own-signoff`` ran every script to
-its end (run ``top-own3``). The following table gives what each found.
+The final data are now those of the sign-off runs ``tile-so9`` and
+``top-so9``, which both say SIGNOFF PASS, with the top's MBIST logic
+mended. They were built in stages rather than by one command: the tile by
+``make tile-views`` at commit 374719d, the top by ``make top-eco`` on that
+tile (run ``top_eco_p3``), signed off at commit f567e2d (run record
+``mbist_mend_1``). On these data ``make own-signoff`` ran every script to
+its end (run ``top-own4``; make stops at the failing power ratio, so the
+last two scripts ran by their own targets). The following table gives what
+each found.
 
 ========================  =========================================================================
-Script                    Result on the final data (run ``top-own3``)
+Script                    Result on the final data (run ``top-own4``)
 ========================  =========================================================================
-``flat_timing.py``        18 passed: setup +33.0 ps SS, +209.5 ps FF; hold +9.1 ps SS, +10.4 ps
-                          FF, the same in func, mbist and shift (shift setup +5,283.6 ps SS,
-                          +5,541.4 ps FF)
-``clock_skew.py``         6 passed: 43.7 ps at SS, 47.3 ps at FF over 49,766 registers
+``flat_timing.py``        18 passed: setup +38.7 ps SS, +212.5 ps FF; hold +24.3 ps SS, +1.1 ps
+                          FF, the same in func, mbist and shift (shift setup +5,287.3 ps SS,
+                          +5,511.4 ps FF)
+``clock_skew.py``         6 passed: 61.4 ps at SS, 60.8 ps at FF over 49,768 registers
 ``ir_per_tile.py``        18 passed: at most 1.34% on VDD (``u_tile_4``: top 6.47 mV, tile
-                          1.03 mV) and 1.10% on VSS (``u_tile_0``: top 5.37 mV, tile 0.81 mV)
+                          1.03 mV) and 1.10% on VSS (``u_tile_0``: top 5.38 mV, tile 0.81 mV)
                           at 1.25 x virus
-``power_ratio.py``        fails: 1.354 (virus 228.578 mW, workload 168.796 mW; tile 1.354,
-                          top 1.359)
-``slvt_share.py``         4 passed: 2 of 401,436 engine cells SLVT, both in the top (tile 0 of
-                          47,370, top 2 of 22,476)
+``power_ratio.py``        fails: 1.354 (virus 228.591 mW, workload 168.799 mW; tile 1.354,
+                          top 1.360)
+``slvt_share.py``         4 passed: 2 of 401,608 engine cells SLVT, both in the top (tile 0 of
+                          47,370, top 2 of 22,648)
 ``broadcast_latency.py``  34 passed: every tile input bit four flip-flops from its source
 ========================  =========================================================================
+
+The flat hold at FF, +1.1 ps, is on a path from a broadcast register
+(``u_broadcast/g_port[0].data[89]``) into a tile's input register
+(``u_tile_0/latent[89]``), which the top's own sign-off reads through the
+tile's Liberty view.
 
 Each power check counts over the compute phase, with the twelve-batch
 power virus of the *Agrigento-KVD engine specification*, section 8.1. The
 following table gives the standard-cell power of each level on the final
-data (runs ``tile-so8`` and ``top-so8``, run ``top-own3``).
+data (runs ``tile-so9`` and ``top-so9``, run ``top-own4``).
 
 =============================  ==============  ================  ======
 Level                          Virus (mW)      Workload (mW)     Ratio
 =============================  ==============  ================  ======
 ``kvd_tile``                   25.849          19.096            1.354
-``kvd_top``, own cells         21.787          16.028            1.359
-Engine, top and eight tiles    228.578         168.796           1.354
+``kvd_top``, own cells         21.799          16.030            1.360
+Engine, top and eight tiles    228.591         168.799           1.354
 =============================  ==============  ================  ======
 
 The item ``engine/ratio`` fails at 1.354 against at least 1.4. The clock

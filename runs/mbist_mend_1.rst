@@ -164,10 +164,86 @@ The worst setup path runs from ``s_lat_tdata[113]`` and the worst hold at
 FF from ``s_lat_tdata[91]``, both into the latent ingress's boundary
 registers.
 
-6 Not run
-=========
+6 Top sign-off
+==============
 
-The whole ``signoff run signoff/kvd_top.toml`` has not run on the mended
-top, so it has no verdict. Neither have ``make own-signoff``, the top scan
-simulations, ``make views``, ``make deliverables`` or the release bars. The
-ECO database is kept under the build folder of this run.
+``signoff run signoff/kvd_top.toml -j 12 --record`` at commit f567e2d, on
+the ECO stage's database with the views of ``tile-so9`` (run ``top-so9``),
+says **SIGNOFF PASS** with 29 checks, 01:55 to 02:47 UTC; ``drc`` ended
+last, at 2,950 s. Its figures, against the top before the mend:
+
+=============================  ================  ================
+Figure                         top-so9           top-so8
+=============================  ================  ================
+Setup, SS                      +48.8 ps          +31.6 ps
+Hold, SS                       +25.3 ps          +12.7 ps
+Hold, FF                       +6.8 ps           +3.6 ps
+Shift setup, SS                +5,287.3 ps       +5,283.6 ps
+Worst signal slew              316.5 ps          314.9 ps
+Clock slew, TT                 55.1 ps           58.3 ps
+Port skew, clk, SS             16.9 ps           22.5 ps
+Virus power                    314.5 mW          314.5 mW
+Drop, VDD and VSS              1.26%, 1.34%      1.26%, 1.18%
+Cell area                      3,531.7 um2       3,518.4 um2
+Timed endpoints                44,574            44,556
+gatesim                        24 of 24          24 of 24
+mutants                        29/30, 20/20      29/30, 20/20
+=============================  ================  ================
+
+The worst setup and hold paths are those of run ``top-t1`` (section 5).
+The VSS drop peaks at a clock buffer of the core tree, ``clkbuf_4_7__f_clk``
+(9.36 mV), within the top's share of 1.6%.
+
+7 Own scripts, scan, views and deliverables
+===========================================
+
+``make own-signoff`` on ``top-so9`` and ``tile-so9`` (run ``top-own4``)
+ran every script to its end. ``power_ratio.py`` fails, as before; make
+stops there, so ``slvt_share.py`` and ``broadcast_latency.py`` were run
+after it by their own targets.
+
+========================  =========================================================================
+Script                    Result (run ``top-own4``)
+========================  =========================================================================
+``flat_timing.py``        18 passed: setup +38.7 ps SS, +212.5 ps FF; hold +24.3 ps SS, +1.1 ps
+                          FF, the same in func, mbist and shift (shift setup +5,287.3 ps SS,
+                          +5,511.4 ps FF)
+``clock_skew.py``         6 passed: 61.4 ps at SS, 60.8 ps at FF over 49,768 registers
+``ir_per_tile.py``        18 passed: at most 1.34% on VDD (``u_tile_4``: top 6.47 mV, tile
+                          1.03 mV) and 1.10% on VSS (``u_tile_0``: top 5.38 mV, tile 0.81 mV)
+                          at 1.25 x virus
+``power_ratio.py``        fails: 1.354 (virus 228.591 mW, workload 168.799 mW; tile 1.354,
+                          top 1.360)
+``slvt_share.py``         4 passed: 2 of 401,608 engine cells SLVT, both in the top (tile 0 of
+                          47,370, top 2 of 22,648)
+``broadcast_latency.py``  34 passed: every tile input bit four flip-flops from its source
+========================  =========================================================================
+
+The flat hold at FF, +1.1 ps, runs from ``u_broadcast/g_port[0].data[89]``
+through three hold buffers and the tile's input buffer into
+``u_tile_0/latent[89]``; before the mend the flat figure was +10.4 ps
+(run ``top-own3``). The flat skew's earliest register is the core reset
+synchronizer at 444.2 ps at SS, its latest a tile's result register at
+505.6 ps.
+
+``make test-own-signoff-layout`` saw ``broadcast_latency.py`` fail on the
+netlist with one skipped spine stage and ``flat_timing.py`` fail on the
+added uncertainty (setup -1,039.3 ps), as they must. ``make
+top-scan-sim`` passed (49,918 scan flops in 17 chains, the longest 3,111),
+and ``make test-top-scan-sim`` failed on chain 4 with its scan input tied
+low, as it must. ``make tile-scan-sim`` passed on the tile of ``tile-so9``
+(chains of 2,734 and 2,733), and ``make test-scan-sim`` failed on chain 0
+with its input tied low.
+
+``make views`` wrote both levels' views, one corner a session. ``make
+check-views`` gives 13 passes and the 3 known failures: the top's SS
+Liberty puts the minimum clock-to-output of ``m_out_tvalid``,
+``m_out_tdata[17]`` and ``s_lat_tready`` 25.3, 22.7 and 33.5 ps later than
+its netlist with parasitics (22.7 to 26.1 ps on ``top-so8``). ``make
+deliverables`` copied both databases, the activity and IR files and the
+twelve MBIST logs of the final gate-level simulation, each with BENCH PASS.
+
+The ECO stage's report (run ``top_eco_p3``) puts the SRAM clock pins 21.0
+to 58.4 ps ahead of their launching registers at FF and 33.4 to 78.6 ps at
+SS, and 64 of the 868 SRAM input pins behind 73 hold buffers.
+

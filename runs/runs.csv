@@ -16,7 +16,7 @@ top_place_4,kvd_top,place,129.0,0.0,,,,3163,18511,2e8e328,three-column stand-in;
 top_place_5,kvd_top,place,139.0,0.0,,,,3160,18478,2e8e328,synthesis LVT and RVT only as the tile; func and mbist +139.0 ps; shift +1956.4 ps; SLVT 0%; worst m_out_tready to collector skid registers over 374 um; stand-in tile timing; ideal clocks; flow files uncommitted
 top_early_1,kvd_top,place,,,,,,,,2e8e328,"signoff --early FAIL (sdc, constrained, exceptions), then PARTIAL with five groups passing on top_place_5, with a configuration that adds modes, tile views and port entries"
 top_place_6,kvd_top,place,128.1,0.0,30.0,,,,18384,2cacfdc,real tile views from the tile ECO stage; 17 chains stitched; func and mbist +128.1 ps; shift +5267.1 ps; SLVT 0%; ideal clocks
-tile-eco1,kvd_tile,eco,113.2,0.0,9.0,,,,,2cacfdc,flow's own extraction: setup +113.2 ps SS, hold +9.0 ps FF, shift +6476 ps; insertion 264.4 ps mean at SS; slew and capacitance 0
+tile-eco1,kvd_tile,eco,113.2,0.0,9.0,,,,,2cacfdc,"flow's own extraction: setup +113.2 ps SS, hold +9.0 ps FF, shift +6476 ps; insertion 264.4 ps mean at SS; slew and capacitance 0"
 tile-r1,kvd_tile,global route,63.6,0.0,14.8,0,,,,9f02a60,scan chains 2734/2733; tree with 332 dummy loads; cts +110.7 ps SS and hold +14.4 ps FF; drop estimate 0.77/0.85% at 73 mW default activity; grid made denser; detailed route stopped
 tile-r2,kvd_tile,route,113.2,0.0,9.0,0,0,6376,47679,2cacfdc,M5 0.216 um at 1.35/2.7 um and M6 0.416 um; no dummy loads; 5374 hold buffers; detailed route on 4 threads 96 min 21.9 GB; flow extraction; ECO found nothing; views written
 tile-s1,kvd_tile,scan shift,,,,,,,,2cacfdc,scan_shift_sim on the final netlist: both chains out after 2734 and 2733 cycles; fails as it must with the first SI tied low
@@ -60,3 +60,5 @@ top_grt_m1,kvd_top,global route,124.0,0.0,-11.1,0,,,,44b5dbe,"mended top on tile
 top-pre1,kvd_top,signoff (partial),,,,,,,,44b5dbe,"the top's configuration with its files pointed at the routed top before the ECO stage (a scratch copy, not committed), --only crossings,equiv,structure,rtl,lvs,gatesim,drc -j 3: structure 7, equiv 6, crossings 8, rtl 6, gatesim 24 and lvs 7 items pass; drc stopped after an hour to free the machine for the ECO stage; record mbist_mend_1"
 top_eco_p3,kvd_top,eco,48.4,0.0,6.4,0,,,,44b5dbe,"make top-eco on the mended top (top_grt_m1), 12 threads, 23:29 to 01:11 UTC: before setup +138.8 ps SS, hold -17.1 ps SS and -18.2 ps FF with the SDC read after the extraction; round 1 936 hold buffers and one repeater, 1,814 nets routed again (setup +12.5 ps SS, hold +7.8 ps FF, 11 stream inputs over the slew limit); round 2 12 repeaters and 27 hold buffers, 74 nets (setup +49.8 ps SS, hold +4.9 ps FF, 2 slew violations); swap 1 driver to LVT, 0 slew violations; eco_timing reports setup +48.4 ps SS, hold +24.9 ps SS and +6.4 ps FF; record mbist_mend_1"
 top-t1,kvd_top,signoff (partial),48.8,0.0,6.8,,,,,530008c,"signoff run signoff/kvd_top.toml --only slack,electrical -j 8 on top_eco_p3 with tile-so9: slack 54 of 54 and electrical 19 of 19 pass; setup +48.8 ps SS (s_lat_tdata[113]), hold +25.3 ps SS (s_wgt_tdata[53]) and +6.8 ps FF (s_lat_tdata[91]); not a verdict: the whole run has not been made; record mbist_mend_1"
+top-so9,kvd_top,signoff,48.8,0.0,6.8,0,0,3532,22648,f567e2d,"signoff run signoff/kvd_top.toml -j 12 --record on top_eco_p3 with tile-so9 (mended top): SIGNOFF PASS, 29 checks, 52 min; hold +25.3 ps SS; worst slew 316.5 ps, every port behind a buffer; clock slew 55.1 ps, port skew 16.9 ps; power 314.5 mW, drop 1.26% VDD and 1.34% VSS; gatesim 24 of 24; mutants 29 of 30 and 20 of 20; record mbist_mend_1"
+top-own4,kvd_top,own checks,38.7,0.0,1.1,,,,,f567e2d,"make own-signoff on tile-so9 and top-so9: flat timing 18 pass (setup +38.7 ps SS, hold +24.3 ps SS and +1.1 ps FF, u_broadcast into u_tile_0/latent[89]), skew 61.4 ps SS and 60.8 ps FF over 49768 registers, drop at every placement at most 1.34% VDD (u_tile_4) and 1.10% VSS (u_tile_0) at 1.25 x virus, SLVT 2 of 401608 cells, broadcast 34 pass; power ratio fails at 1.354 (virus 228.591 mW, workload 168.799 mW; tile 1.354, top 1.360); top scan 49918 flops in 17 chains pass, cut chain fails; check-views 13 pass and 3 fail (min clock-to-output 22.7 to 33.5 ps long); record mbist_mend_1"

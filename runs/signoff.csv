@@ -17,16 +17,16 @@ kvd_tile,wire_length_um,173005
 kvd_top,bench_batch_interval_cycles,256
 kvd_top,bench_compute_end_ns,5862.19
 kvd_top,bench_compute_start_ns,2373.65
-kvd_top,cell_area_um2,3518.45
+kvd_top,cell_area_um2,3531.68
 kvd_top,core_area_um2,134933
 kvd_top,die_area_um2,135000
-kvd_top,excepted_endpoints,780
+kvd_top,excepted_endpoints,786
 kvd_top,exceptions,16
-kvd_top,hold_slack_ns,0.003569
+kvd_top,hold_slack_ns,0.006753
 kvd_top,max_delays_ns,11.111
 kvd_top,period_ns,1.111
-kvd_top,power_mw,314.525
-kvd_top,setup_slack_ns,0.031614
-kvd_top,synth_cells,17537
-kvd_top,timed_endpoints,44556
-kvd_top,wire_length_um,362330
+kvd_top,power_mw,314.519
+kvd_top,setup_slack_ns,0.048823
+kvd_top,synth_cells,17536
+kvd_top,timed_endpoints,44574
+kvd_top,wire_length_um,362683

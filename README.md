@@ -12,46 +12,42 @@ eight times.
 
 *The routed top after the MBIST mend (run `top_eco_p3`): eight tiles, the SRAM spine between them.*
 
-The tile of this checkout says SIGNOFF PASS: `signoff run
+Both levels of this checkout say SIGNOFF PASS. The tile: `signoff run
 signoff/kvd_tile.toml` in run `tile-so9` (27 checks), built by `make
-tile-views` at commit 374719d, with every figure equal to `tile-so8`'s. The
-top's own logic has since been mended in its MBIST entry and result
-crossing (see "RTL freeze"), and the mended top has been built by `make
-top-eco` on that tile (record `runs/mbist_mend_1.rst`), but **it has not
-yet been signed off**: the whole `signoff run signoff/kvd_top.toml` has not
-run on it, nor have the project's own scripts that read the top. Its
-`slack` and `electrical` checks pass (run `top-t1`: setup +48.8 ps at SS,
-hold +6.8 ps at FF, both at stream inputs). The top's figures in
-the table below, from runs `top-so8`, `top-own3` and `top_eco_p2`, are
-therefore those of the top before the mend (record
-`runs/make_signoff_2.rst`), which said SIGNOFF PASS with 29 checks and
-passed the own scripts but the power ratio (1.354 against at least 1.4,
-listed in `signoff/pending`). The design is **not signed off**. The
-following table gives each target against its latest measured figure and
-the run that made it.
+tile-views` at commit 374719d, with every figure equal to `tile-so8`'s.
+The top, whose own logic has been mended in its MBIST entry and result
+crossing (see "RTL freeze"): built by `make top-eco` on that tile, then
+`signoff run signoff/kvd_top.toml` in run `top-so9` (29 checks) at commit
+f567e2d (record `runs/mbist_mend_1.rst`). The project's own scripts ran on
+both runs' data (run `top-own4`) and pass but the power ratio (1.354
+against at least 1.4, listed in `signoff/pending`), so the design is **not
+signed off** as a whole. The mended top was built again by the flow, not
+changed by an ECO of the earlier top, so no ECO script or metal patch of
+that top is left unused in the tree. The following table gives each target
+against its latest measured figure and the run that made it.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.111 ns, no negative slack in any mode | tile: setup +114.3 ps SS, hold +8.5 ps FF, shift +6,455.5 ps (sign-off, pass); top before the mend: setup +31.6 ps SS and hold +3.6 ps FF, both on stream-input port paths, shift +5,283.6 ps, over every mode and corner (sign-off, pass) | `tile-so9`, `top-so8` |
-| Flat timing across both levels | no negative slack, func, mbist and shift at SS and FF | setup +33.0 ps SS, hold +9.1 ps SS and +10.4 ps FF in every mode, both netlists with each tile's parasitics by its instance path (18 items pass) | `scripts/flat_timing.py` on `top-so8`, `tile-so8` (run `top-own3`) |
+| Core clock, SS 0.63 V 100 C | 1.111 ns, no negative slack in any mode | tile: setup +114.3 ps SS, hold +8.5 ps FF, shift +6,455.5 ps (sign-off, pass); top: setup +48.8 ps SS (`s_lat_tdata[113]`), hold +25.3 ps SS and +6.8 ps FF (`s_lat_tdata[91]`), all on stream-input port paths, shift +5,287.3 ps, over every mode and corner (sign-off, pass) | `tile-so9`, `top-so9` |
+| Flat timing across both levels | no negative slack, func, mbist and shift at SS and FF | setup +38.7 ps SS, hold +24.3 ps SS and +1.1 ps FF in every mode (the FF hold from `u_broadcast/g_port[0].data[89]` into `u_tile_0/latent[89]`), both netlists with each tile's parasitics by its instance path (18 items pass) | `scripts/flat_timing.py` on `top-so9`, `tile-so9` (run `top-own4`) |
 | Tile clock insertion | reported for the top's balance | 246.0 ps mean at SS, 149.2 ps at FF | `tile-so8`, equal in `tile-so9` |
-| SRAM clock lead | about 40 ps ahead of the launching registers at every corner | 26.7 to 64.2 ps at FF, 34.9 to 99.0 ps at SS; 19 of 868 SRAM input pins behind 30 hold cells | `top_eco_p2` |
-| Throughput | one batch every 256 cycles | 256 cycles between `m_out_tlast` beats (sign-off goal, pass) | `top-so8` |
-| Broadcast latency | at most 5 cycles from the SRAM read | 5: four spine flip-flops on every path from the SRAM outputs to the 183 input bits of each of the 8 tiles, then the tile's input register (34 items pass) | `scripts/broadcast_latency.py` on `top-so8` (run `top-own3`) |
+| SRAM clock lead | about 40 ps ahead of the launching registers at every corner | 21.0 to 58.4 ps at FF, 33.4 to 78.6 ps at SS; 64 of 868 SRAM input pins behind 73 hold buffers | `top_eco_p3` |
+| Throughput | one batch every 256 cycles | 256 cycles between `m_out_tlast` beats (sign-off goal, pass) | `top-so9` |
+| Broadcast latency | at most 5 cycles from the SRAM read | 5: four spine flip-flops on every path from the SRAM outputs to the 183 input bits of each of the 8 tiles, then the tile's input register (34 items pass) | `scripts/broadcast_latency.py` on `top-so9` (run `top-own4`) |
 | Tile utilization and outline | 58% at floorplan, near square | 58.0%, 101.736 x 103.680 um | `tile-p6` |
-| Outline goals | tile at most 10,548 um2, top at most 135,000 um2 | tile 10,548 um2 and top 135,000 um2 (both goals pass) | `tile-so8`, `top-so8` |
+| Outline goals | tile at most 10,548 um2, top at most 135,000 um2 | tile 10,548 um2 and top 135,000 um2 (both goals pass) | `tile-so9`, `top-so9` |
 | Top outline | multiples of 50 um | 300 x 450 um | `top_place_5`, `scripts/check_top_floorplan.py` |
 | Channels between tiles | at most 12 um | 8.256 um | `top_place_5` |
-| SLVT share | at most 32% of cells | 0.00%: 2 of 401,436 cells (tile 0 of 47,370, top 2 of 22,476) (pass) | `scripts/slvt_share.py` on `tile-so8`, `top-so8` (run `top-own3`) |
-| Skew across the hierarchy | at most 100 ps | 43.7 ps at SS and 47.3 ps at FF over 49,766 registers, tile registers included, flat across both levels from sign-off parasitics (pass) | `scripts/clock_skew.py` on `top-so8` (run `top-own3`) |
-| Static IR drop | 3% per rail at 1.25 x virus power | at every tile placement, top and tile drop added at 1.25 x virus: at most 1.34% on VDD (u_tile_4) and 1.10% on VSS (u_tile_0) (pass); top alone 1.26% VDD and 1.18% VSS at 1.0 x virus (314.5 mW, tiles at 25.85 mW) against its 1.6% share; tile alone 0.147% VDD and 0.116% VSS against 0.8% | `scripts/ir_per_tile.py` (run `top-own3`), `top-so8`, `tile-so8` |
-| DRC, LVS, routing | no marker, no open or short | tile: pass; top: pass | `tile-so8`, `top-so8` |
-| Clock slew | at most 60 ps at TT | tile 51.7 ps; top 58.3 ps (pass) | `tile-so8`, `top-so8` |
-| Signal slew | within the kit's limits | tile 276.3 ps, top 314.9 ps at worst, against 320 ps; every port behind a buffer of its own (pass) | `tile-so8`, `top-so8` |
-| Virus against workload power | at least 1.4 | 1.354: virus 228.6 mW against workload 168.8 mW of standard-cell power over the compute phase, top and 8 tiles (tile 1.354, top 1.359) (fail: with no data activity the tile draws 40.5% and the top 68.7% of its workload power, mostly clock buffers and flip-flop clock pins, measured on the design before the present clock trees; ceiling 2.682 with every data net switching, `make power-split`) | `scripts/power_ratio.py` on `tile-so8`, `top-so8` (run `top-own3`) |
-| MBIST | passes on the final netlist | passes: bench runs `mbist_pass`, `mbist_fault` and `mbist_layer` on the top's final netlist from four starts (gatesim 24 of 24); on the mended top's routed netlist before its ECO stage also 24 of 24 | `top-so8`, `top-pre1` |
-| Scan | every chain shifts on the final netlist | tile: 2 chains (2,734 and 2,733 flops); top: 17 chains, 49,915 scan flops, each pattern out after as many cycles as the chain has flops (longest 3,111), on the final netlists (pass; with one scan input tied low it fails on that chain, as it must) | `scripts/scan_shift_sim.py`, `scripts/top_scan_shift_sim.py` on `tile-so8`, `top-so8` (run `top-own3`) |
-| Cells | tile 27,000, top 16,000, total 232,000 (estimates) | tile 47,370 routed; top 22,476 placed after the ECO stage (3,518.4 um2); engine 401,436 | `tile-so8`, `top-so8` |
+| SLVT share | at most 32% of cells | 0.00%: 2 of 401,608 cells (tile 0 of 47,370, top 2 of 22,648) (pass) | `scripts/slvt_share.py` on `tile-so9`, `top-so9` (run `top-own4`) |
+| Skew across the hierarchy | at most 100 ps | 61.4 ps at SS and 60.8 ps at FF over 49,768 registers, tile registers included, flat across both levels from sign-off parasitics (pass) | `scripts/clock_skew.py` on `top-so9` (run `top-own4`) |
+| Static IR drop | 3% per rail at 1.25 x virus power | at every tile placement, top and tile drop added at 1.25 x virus: at most 1.34% on VDD (u_tile_4) and 1.10% on VSS (u_tile_0) (pass); top alone 1.26% VDD and 1.34% VSS at 1.0 x virus (314.5 mW, tiles at 25.85 mW) against its 1.6% share; tile alone 0.147% VDD and 0.116% VSS against 0.8% | `scripts/ir_per_tile.py` (run `top-own4`), `top-so9`, `tile-so9` |
+| DRC, LVS, routing | no marker, no open or short | tile: pass; top: pass | `tile-so9`, `top-so9` |
+| Clock slew | at most 60 ps at TT | tile 51.7 ps; top 55.1 ps (pass) | `tile-so9`, `top-so9` |
+| Signal slew | within the kit's limits | tile 276.3 ps, top 316.5 ps at worst, against 320 ps; every port behind a buffer of its own (pass) | `tile-so9`, `top-so9` |
+| Virus against workload power | at least 1.4 | 1.354: virus 228.6 mW against workload 168.8 mW of standard-cell power over the compute phase, top and 8 tiles (tile 1.354, top 1.360) (fail: with no data activity the tile draws 40.5% and the top 68.7% of its workload power, mostly clock buffers and flip-flop clock pins, measured on the design before the present clock trees; ceiling 2.682 with every data net switching, `make power-split`) | `scripts/power_ratio.py` on `tile-so9`, `top-so9` (run `top-own4`) |
+| MBIST | passes on the final netlist | passes: bench runs `mbist_pass`, `mbist_fault` and `mbist_layer` on the top's final netlist from four starts (gatesim 24 of 24), and their twelve logs in the deliverables | `top-so9` |
+| Scan | every chain shifts on the final netlist | tile: 2 chains (2,734 and 2,733 flops); top: 17 chains, 49,918 scan flops, each pattern out after as many cycles as the chain has flops (longest 3,111), on the final netlists (pass; with one scan input tied low it fails on that chain, as it must) | `scripts/scan_shift_sim.py` on `tile-so9`, `scripts/top_scan_shift_sim.py` on `top-so9` (run `top-own4`) |
+| Cells | tile 27,000, top 16,000, total 232,000 (estimates) | tile 47,370 routed; top 22,648 placed after the ECO stage (3,531.7 um2); engine 401,608 | `tile-so9`, `top-so9` |
 | Bench | every run passes | on the mended RTL: 12 of 12 (power virus of twelve batches), top mutants 29 of 30 and 20 of 20, coverage 100% of lines and branches; tile mutants 29 of 30 and 19 of 20 | `top-f1`, `tile-so9` |
 
 `COLUMNS` is 3 because three columns come nearest the cell estimates
@@ -99,36 +95,38 @@ detailed routing now runs on eight threads, which brought the tile from
 about 3 h to 1 h 55 min (record `runs/mbist_mend_1.rst`). Release 1.0
 waits for a one-command run of the release commit.
 
-The mended top has been built through its ECO stage but not yet signed
-off (record `runs/mbist_mend_1.rst`). The ECO stage closed in two rounds
-and a swap (963 hold buffers, 13 repeaters), and sign-off's `slack` and
-`electrical` checks pass on its database (run `top-t1`). On its routed
-database before the ECO stage, `structure`, `equiv`, `crossings` (the new `results_shown`
-synchronizer among them), `rtl`, `gatesim` (24 of 24) and `lvs` pass (run
-`top-pre1`, the top's configuration with its files pointed at that
-database). Its global route showed that the stage report and the ECO stage
-had read the SDC before the parasitics, so that the port delays sat on a
-register chosen from the clock tree's cells alone. Both now read it after
-them, as sign-off does.
+The mended top was built again from synthesis on the tile of `tile-so9`
+(record `runs/mbist_mend_1.rst`). Its global route showed that the stage
+report and the ECO stage had read the SDC before the parasitics, so that
+the port delays sat on a register chosen from the clock tree's cells alone.
+Both now read it after them, as sign-off does. The ECO stage closed in two
+rounds and a swap (run `top_eco_p3`: 963 hold buffers, 13 repeaters), and
+the top says SIGNOFF PASS with 29 checks (run `top-so9`, 52 min on 12
+jobs). On the same data the project's own scripts (run `top-own4`), the
+top's scan simulation and its cut-chain test, `make views`, `make
+check-views` and `make deliverables` ran to their ends, with the results
+in the table above and below. The release bars on these databases are in
+section "Release 1.0".
 
 Open besides, each in `signoff/pending` or the implementation notes with
 its figure:
 
-- The mended top's sign-off, its own scripts, views and deliverables.
-
 - The power ratio, 1.354 against at least 1.4.
 - The Liberty views' minimum clock-to-output at three output ports, 22.7 to
-  26.1 ps longer than the netlist's at SS (`make check-views` on the
-  `top-so8` data): the model writer gives each clock-to-output arc the
-  maximum path's delay alone.
+  33.5 ps longer than the netlist's at SS (`make check-views` on the
+  `top-so9` and `tile-so9` data): the model writer gives each
+  clock-to-output arc the maximum path's delay alone.
 - The tile mutants 14 and 98, which the bench cannot reach (tile
   implementation notes).
-- The top's hold margin at sign-off is thin: +3.6 ps at FF on a stream
-  input (flat across both levels +10.4 ps).
-- The SRAM clock lead spreads wider than the plan's "about 40 ps": 26.7 to
-  64.2 ps at FF and 34.9 to 99.0 ps at SS on the flow's extraction (the
-  earliest, `u_wgt_sram_3`, 99.0 ps at SS), run `top_eco_p2`. Timing into
-  and out of every SRAM passes at every corner in `top-so8`.
+- The hold margin at FF is thin: +6.8 ps at sign-off on a stream input
+  (run `top-so9`), and +1.1 ps flat across both levels, from a broadcast
+  register into a tile's input register (run `top-own4`). Sign-off reads
+  the tiles through their Liberty views, so it does not see that path as
+  the flat analysis does.
+- The SRAM clock lead spreads wider than the plan's "about 40 ps": 21.0 to
+  58.4 ps at FF and 33.4 to 78.6 ps at SS on the flow's extraction (the
+  least, `u_wgt_sram_3`, the most, `u_lat_sram_1`), run `top_eco_p3`.
+  Timing into and out of every SRAM passes at every corner in `top-so9`.
 - The ECO stages of both levels share their round steps
   (`flow/common/eco_round.tcl`); given violations on the routed tile (a
   period 140 ps shorter), the tile's stage stops in setup repair with
@@ -141,10 +139,10 @@ its figure:
 | Command | Where | What |
 |---|---|---|
 | `make views` | `build/views/kvd_tile/`, `build/views/kvd_top/` | GDS, LEF (top: M1 to M7 blocked, the M8 and M9 mesh as its supply pins), Liberty at SS, TT and FF written one corner a session, netlist, SPEF at each corner, SDC of each mode, all from the sign-off runs' databases |
-| `make check-views` | console | the views read in OpenSTA and OpenROAD, and seven port paths of the top's Liberty against its netlist with parasitics: 13 items pass on the `top-so8` and `tile-so8` data, 3 fail (minimum clock-to-output 22.7 to 26.1 ps long) |
+| `make check-views` | console | the views read in OpenSTA and OpenROAD, and seven port paths of the top's Liberty against its netlist with parasitics: 13 items pass on the `top-so9` and `tile-so9` data, 3 fail (minimum clock-to-output 22.7 to 33.5 ps long) |
 | `make deliverables` | `build/deliverables/` | both signed-off databases, the virus activity of both levels, the IR voltage files with the worst points and the drop at every tile placement, and the MBIST runs `mbist_pass`, `mbist_fault` and `mbist_layer` of the gate-level simulation on the top's final netlist (each must print BENCH PASS) |
 
-On the `top-so8` and `tile-so8` data, before the MBIST mend, `make views` built both levels' views,
+On the `top-so9` and `tile-so9` data `make views` built both levels' views,
 and the deliverables hold twelve MBIST logs that pass, with the drop at
 every tile placement at most 1.34% on VDD and 1.10% on VSS at 1.25 x virus
 (`build/deliverables/ir/tile_placements.txt`). The chip team's notes are
