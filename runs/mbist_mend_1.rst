@@ -170,7 +170,47 @@ registers.
 ``signoff run signoff/kvd_top.toml -j 12 --record`` at commit f567e2d, on
 the ECO stage's database with the views of ``tile-so9`` (run ``top-so9``),
 says **SIGNOFF PASS** with 29 checks, 01:55 to 02:47 UTC; ``drc`` ended
-last, at 2,950 s. Its figures, against the top before the mend:
+last, at 2,950 s. Its summary lines:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 48 s
+   PASS  size         2 of 2 items passed, 57 s
+   PASS  structure    7 of 7 items passed, 71 s
+   PASS  design       14 of 14 items passed, 74 s
+   PASS  electrical   19 of 19 items passed, 109 s
+   PASS  parasitics   3 of 3 items passed, 110 s
+   PASS  slack        54 of 54 items passed, 115 s
+   PASS  corners      14 of 14 items passed, 115 s
+   PASS  equiv        6 of 6 items passed, 140 s
+   PASS  crossings    8 of 8 items passed, 180 s
+   PASS  grid         7 of 7 items passed, 238 s
+   PASS  coverage     3 of 3 items passed, 250 s
+   PASS  bench        16 of 16 items passed, 372 s
+   PASS  gatesim      24 of 24 items passed, 480 s
+   PASS  constrained  26 of 26 items passed, 532 s
+   PASS  clocks       24 of 24 items passed, 536 s
+   PASS  exceptions   3 of 3 items passed, 540 s
+   PASS  power        4 of 4 items passed, 570 s
+   PASS  sdc          30 of 30 items passed, 572 s
+   PASS  macros       15 of 15 items passed, 577 s
+   PASS  rtl          6 of 6 items passed, 669 s
+   PASS  mutants      2 of 2 items passed, 820 s
+   PASS  ir           2 of 2 items passed, 1001 s
+   PASS  lvs          7 of 7 items passed, 1126 s
+   PASS  routing      6 of 6 items passed, 1138 s
+   PASS  drc          3 of 3 items passed, 2950 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kvd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures, against the top before the mend:
 
 =============================  ================  ================
 Figure                         top-so9           top-so8
@@ -247,3 +287,27 @@ The ECO stage's report (run ``top_eco_p3``) puts the SRAM clock pins 21.0
 to 58.4 ps ahead of their launching registers at FF and 33.4 to 78.6 ps at
 SS, and 64 of the 868 SRAM input pins behind 73 hold buffers.
 
+8 Release bars
+==============
+
+The release bars ran on the same databases at commit f567e2d, each with
+its own output folder, side by side with the own scripts:
+
+- ``signoff run signoff/kvd_top.toml --release -j 8 --out
+  build/release_top`` (run ``release-p2``, 02:47 to 03:54 UTC): **SIGNOFF
+  PASS** with 30 checks, record 18 of 18 against the figures that
+  ``top-so9`` wrote, goals 2 of 2.
+- ``signoff run signoff/kvd_tile.toml --release -j 6 --out
+  build/release_tile`` (run ``release-t2``, 03:26 to 03:53 UTC): **SIGNOFF
+  PASS** with 28 checks, record 17 of 17.
+
+These are not the release of record, which needs a one-command ``make
+signoff`` from a clean checkout of the release commit; that run has not
+been made, and the tag ``v1.0`` has not been set.
+
+9 Not run
+=========
+
+The one-command ``make signoff`` from an empty build folder has not run on
+this design; both levels were built and signed off in the stages given
+above. ``make power-split`` was not run again on these data.

@@ -62,3 +62,5 @@ top_eco_p3,kvd_top,eco,48.4,0.0,6.4,0,,,,44b5dbe,"make top-eco on the mended top
 top-t1,kvd_top,signoff (partial),48.8,0.0,6.8,,,,,530008c,"signoff run signoff/kvd_top.toml --only slack,electrical -j 8 on top_eco_p3 with tile-so9: slack 54 of 54 and electrical 19 of 19 pass; setup +48.8 ps SS (s_lat_tdata[113]), hold +25.3 ps SS (s_wgt_tdata[53]) and +6.8 ps FF (s_lat_tdata[91]); not a verdict: the whole run has not been made; record mbist_mend_1"
 top-so9,kvd_top,signoff,48.8,0.0,6.8,0,0,3532,22648,f567e2d,"signoff run signoff/kvd_top.toml -j 12 --record on top_eco_p3 with tile-so9 (mended top): SIGNOFF PASS, 29 checks, 52 min; hold +25.3 ps SS; worst slew 316.5 ps, every port behind a buffer; clock slew 55.1 ps, port skew 16.9 ps; power 314.5 mW, drop 1.26% VDD and 1.34% VSS; gatesim 24 of 24; mutants 29 of 30 and 20 of 20; record mbist_mend_1"
 top-own4,kvd_top,own checks,38.7,0.0,1.1,,,,,f567e2d,"make own-signoff on tile-so9 and top-so9: flat timing 18 pass (setup +38.7 ps SS, hold +24.3 ps SS and +1.1 ps FF, u_broadcast into u_tile_0/latent[89]), skew 61.4 ps SS and 60.8 ps FF over 49768 registers, drop at every placement at most 1.34% VDD (u_tile_4) and 1.10% VSS (u_tile_0) at 1.25 x virus, SLVT 2 of 401608 cells, broadcast 34 pass; power ratio fails at 1.354 (virus 228.591 mW, workload 168.799 mW; tile 1.354, top 1.360); top scan 49918 flops in 17 chains pass, cut chain fails; check-views 13 pass and 3 fail (min clock-to-output 22.7 to 33.5 ps long); record mbist_mend_1"
+release-t2,kvd_tile,release,114.3,0.0,8.5,0,0,6244,47370,f567e2d,"signoff run signoff/kvd_tile.toml --release -j 6 on the tile-so9 database: SIGNOFF PASS, 28 checks, record 17 of 17; not the release of record, which needs a one-command make signoff; record mbist_mend_1"
+release-p2,kvd_top,release,48.8,0.0,6.8,0,0,3532,22648,f567e2d,"signoff run signoff/kvd_top.toml --release -j 8 on the top-so9 database (mended top): SIGNOFF PASS, 30 checks, goals 2 of 2, record 18 of 18 against top-so9; not the release of record, which needs a one-command make signoff; record mbist_mend_1"

@@ -155,13 +155,13 @@ bar is a one-command `make signoff` from a clean checkout of the release
 commit, with `signoff run --release` at both levels, and the one-command
 run does not fit in a working session on the present machine (section
 "Closed and open"). The release bars were run on the staged databases of
-the design before the MBIST mend (record `runs/make_signoff_2.rst`,
-section 6):
+the signed-off design, the mended top of `top-so9` on the tile of
+`tile-so9`, at commit f567e2d (record `runs/mbist_mend_1.rst`, section 8):
 
 | Run | Command | Verdict |
 |---|---|---|
-| tile release bars | `signoff run signoff/kvd_tile.toml --release -j 8 --out build/release_tile` on the `tile-so8` database | SIGNOFF PASS, 28 checks; record 17 of 17 against `tile-so8`'s figures |
-| top release bars | `signoff run signoff/kvd_top.toml --release -j 10 --out build/release_top` on the `top-so8` database | SIGNOFF PASS, 30 checks; record 18 of 18 against `top-so8`'s figures |
+| tile release bars | `signoff run signoff/kvd_tile.toml --release -j 6 --out build/release_tile` on the `tile-so9` database | SIGNOFF PASS, 28 checks; record 17 of 17 against the recorded tile figures |
+| top release bars | `signoff run signoff/kvd_top.toml --release -j 8 --out build/release_top` on the `top-so9` database | SIGNOFF PASS, 30 checks; record 18 of 18 against `top-so9`'s figures |
 
 What a release of this design would leave open: the power ratio (1.354
 against at least 1.4) and the views' minimum clock-to-output at three
