@@ -311,3 +311,26 @@ been made, and the tag ``v1.0`` has not been set.
 The one-command ``make signoff`` from an empty build folder has not run on
 this design; both levels were built and signed off in the stages given
 above. ``make power-split`` was not run again on these data.
+
+10 Swap step's reading order
+============================
+
+After the sign-off, the ECO stage's swap step (``flow/top/eco_swap.tcl``)
+was changed to read the SDC after the extraction, as the rounds and
+sign-off do. Run by hand on the rounds' database of ``top_eco_p3``
+(scratch output folder, four threads, 56 s), it swaps the same driver
+(``wire8539``, ``HB1xp67`` to LVT) and writes a database identical byte
+for byte to the one that was signed off; only its SDC names other
+reference registers. Its report now agrees with the rounds' and to 0.4 ps
+with sign-off's:
+
+.. code-block:: text
+
+   eco swap before slow setup     48.4 ps  hold     24.9 ps
+   eco swap before fast setup    235.4 ps  hold      6.4 ps
+   eco swap before slew violations 2
+   [INFO FLW-0992] ECO swap: 1 drivers of slew violations moved to LVT
+   eco swap after  slew violations 0
+
+The earlier order had printed setup +60.8 ps at SS and hold -1.1 ps at FF
+for the same database.

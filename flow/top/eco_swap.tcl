@@ -8,14 +8,16 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 read_db $::env(ECO_INPUT)
 
-set ::clock_tree_built 1
-read_sdc $::env(KVD_FLOW_SDC)
-set_propagated_clock [all_clocks]
-
-# The last round's extraction describes this very database
+# The last round's extraction describes this very database. It is read
+# ahead of the SDC, as in sign-off, since the SDC puts the port delays on
+# the register nearest the mean clock arrival, which the parasitics move.
 foreach corner {slow fast} {
   log_cmd read_spef -corner $corner $::env(ECO_SPEF)
 }
+
+set ::clock_tree_built 1
+read_sdc $::env(KVD_FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 proc swap_report {label} {
   foreach corner {slow fast} {
