@@ -312,8 +312,8 @@ The one-command ``make signoff`` from an empty build folder has not run on
 this design; both levels were built and signed off in the stages given
 above. ``make power-split`` was not run again on these data.
 
-10 Swap step's reading order
-============================
+10 Reading order of the ECO stages
+==================================
 
 After the sign-off, the ECO stage's swap step (``flow/top/eco_swap.tcl``)
 was changed to read the SDC after the extraction, as the rounds and
@@ -334,3 +334,11 @@ with sign-off's:
 
 The earlier order had printed setup +60.8 ps at SS and hold -1.1 ps at FF
 for the same database.
+
+The tile's ECO stage (``flow/tile/eco.tcl``) had the same order and was
+changed in the same way. Run by hand on the routed tile of ``tile-so9``
+(scratch output folder, four threads, 2 min 8 s), it reads hold +14.7 ps
+at SS and +8.6 ps at FF on the flow's extraction, against +14.5 ps and
++8.5 ps in sign-off (run ``tile-so9``) and +12.9 ps and +9.7 ps with the
+earlier order, finds nothing to repair, as before, and writes a database
+identical byte for byte to the signed-off tile's.

@@ -9,9 +9,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set input $::env(ECO_INPUT)
 read_db $input
 
-set ::clock_tree_built 1
-read_sdc $::env(TILE_FLOW_SDC)
-set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 
 source [file join [file dirname [file normalize [info script]]] .. common eco_round.tcl]
@@ -20,7 +17,14 @@ source [file join [file dirname [file normalize [info script]]] .. common eco_ro
 # Parasitics and violations
 # ==================================================================
 
+# The extraction comes ahead of the SDC, as in sign-off, since the SDC
+# puts the port delays on the register nearest the mean clock arrival,
+# which the parasitics move.
 ::kvd_eco::read_parasitics $input $::env(ECO_SIGNOFF) 940
+
+set ::clock_tree_built 1
+read_sdc $::env(TILE_FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 set output $::env(ECO_DIR)/6_1_fill.odb
 

@@ -131,8 +131,7 @@ its figure:
   (`flow/common/eco_round.tcl`); given violations on the routed tile (a
   period 140 ps shorter), the tile's stage stops in setup repair with
   RSZ-0074, as a third round did at the top, so its repair path is open (it
-  has had nothing to repair in every run of the flow). The tile's ECO stage
-  also still reads its SDC before the parasitics, unlike the top's.
+  has had nothing to repair in every run of the flow).
 
 ## Hand-off views and deliverables
 
