@@ -99,7 +99,11 @@ The mended top was built again from synthesis on the tile of `tile-so9`
 (record `runs/mbist_mend_1.rst`). Its global route showed that the stage
 report and the ECO stage had read the SDC before the parasitics, so that
 the port delays sat on a register chosen from the clock tree's cells alone.
-Both now read it after them, as sign-off does. The ECO stage closed in two
+The stage report and the ECO stages of both levels, the top's swap step
+included, now read it after them, as sign-off does. Run again on the
+signed-off tile and on the top's last round, the changed tile stage and
+swap step wrote databases identical byte for byte to the signed-off ones,
+with reports within 0.4 ps of sign-off's (record section 10). The ECO stage closed in two
 rounds and a swap (run `top_eco_p3`: 963 hold buffers, 13 repeaters), and
 the top says SIGNOFF PASS with 29 checks (run `top-so9`, 52 min on 12
 jobs). On the same data the project's own scripts (run `top-own4`), the
