@@ -149,9 +149,14 @@ Port                    During       After
                                      = 0; a beat then is beat 0; with
                                      ``mbist_enable`` = 1 high at that edge for one
                                      cycle, a beat then being taken as accepted
-                                     before the request
+                                     before the request; after a one-edge reset in
+                                     MBIST run the engine is in drain
+                                     (*Agrigento-KVD engine specification*, section
+                                     4.2), so with ``mbist_enable`` = 1 it stays
+                                     low, and with 0 it rises one edge later
 ``s_wgt_tready``        low          high from the same edge, the weight set empty;
-                                     with ``mbist_enable`` = 1 for one cycle
+                                     with ``mbist_enable`` = 1 for one cycle; after a
+                                     one-edge reset in MBIST run as ``s_lat_tready``
 ``m_out_tvalid``        low          low until a batch completes
 ``ring_*``              unaffected   unaffected
 ======================  ===========  ==================================================

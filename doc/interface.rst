@@ -152,7 +152,11 @@ First cycle after a core reset ends                    With ``mbist_enable`` = 0
                                                        accepted as beat 0. With ``mbist_enable`` = 1 both also
                                                        rise at that edge and fall one cycle later, so one beat
                                                        of each stream may be accepted, which the drain treats
-                                                       as accepted before the request.
+                                                       as accepted before the request. After a one-edge reset
+                                                       in MBIST run the engine is in drain (*Agrigento-KVD
+                                                       engine specification*, section 4.2), so with
+                                                       ``mbist_enable`` = 1 both stay low, and with 0 both
+                                                       rise one edge later.
 First cycle after a ring reset ends                    A strobe in that cycle acts.
 Shift, capture and update in one cycle                 Shift wins, then capture, then update.
 =====================================================  ===========================================================

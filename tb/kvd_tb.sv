@@ -503,8 +503,8 @@ module kvd_tb;
   // edge. A beat taken on that edge is discarded, and the sources rewind
   // after it.
 
-  // With MBIST requested the streams' first cycle after the reset is not
-  // defined, so request_set leaves it unchecked.
+  // With MBIST requested the test does not check the streams' first cycle
+  // after the reset, so request_set leaves it unchecked.
   task automatic core_reset(int length, bit request_set = 0);
     @(negedge clk);
     rst_n = 0;
@@ -683,7 +683,7 @@ module kvd_tb;
     return image;
   endfunction
 
-  // Idle is not defined while MBIST is done, so it is left out of the compare
+  // The compare leaves idle out while MBIST is done
   task automatic wait_mbist_done();
     ring_image_t image;
     ring_image_t expected = done_image();

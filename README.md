@@ -96,16 +96,10 @@ about 3 h to 1 h 55 min (record `runs/mbist_mend_1.rst`). Release 1.0
 waits for a one-command run of the release commit.
 
 The mended top was built again from synthesis on the tile of `tile-so9`
-(record `runs/mbist_mend_1.rst`). Its global route showed that the stage
-report and the ECO stage had read the SDC before the parasitics, so that
-the port delays sat on a register chosen from the clock tree's cells alone.
-The stage report and the ECO stages of both levels, the top's swap step
-included, now read it after them, as sign-off does. Run again on the
-signed-off tile and on the top's last round, the changed tile stage and
-swap step wrote databases identical byte for byte to the signed-off ones,
-with reports within 0.4 ps of sign-off's (record section 10). The ECO stage closed in two
-rounds and a swap (run `top_eco_p3`: 963 hold buffers, 13 repeaters), and
-the top says SIGNOFF PASS with 29 checks (run `top-so9`, 52 min on 12
+(record `runs/mbist_mend_1.rst`). The stage reports and the ECO stages of
+both levels, the top's swap step included, read the SDC after the
+parasitics, as sign-off does. The ECO stage closed in two rounds and a
+swap (run `top_eco_p3`: 963 hold buffers, 13 repeaters), and the top says SIGNOFF PASS with 29 checks (run `top-so9`, 52 min on 12
 jobs). On the same data the project's own scripts (run `top-own4`), the
 top's scan simulation and its cut-chain test, `make views`, `make
 check-views` and `make deliverables` ran to their ends, with the results
